@@ -1,0 +1,214 @@
+===========================
+Carambola-IPA design review
+===========================
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. A second review then worked cases through the revised plan.
+Each later change to the architecture gets the same review, in the last table.
+Each row gives the failing case, its severity, the fix as the design now stands
+(or the reason for none), and the test or run that covers it. Bench runs are
+named by their plusarg.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A credit loop at the issue point, where modes are not yet known, admits
+       one segment per loop, and without credits a small queue overflows.
+     - serious
+     - One registered stop holds every stage from the issue register to the
+       crossbar output. Queues hold 4 segment entries and the stop comes from
+       the next occupancy.
+     - ``conflicts`` with the queue overflow assertion, ``workload`` rate
+   * - 2
+     - A flat block drains the stale counts of the busy block that used its
+       slot before, and the first tile after reset drains unknown values.
+     - serious
+     - A fresh bit per word, set by reset and by the release of its set. A
+       fresh word reads as zero without a read.
+     - ``flat_after_busy``, four-state reset simulation
+   * - 3
+     - A double-buffered 16x16 store needs 130 words in a 128-word macro.
+     - serious
+     - Single-buffered streaming merge. Both memories are split by bank parity
+       and use 88 of 128 words.
+     - ``workload`` with back-to-back tiles, address range assertion in the
+       macro models
+   * - 4
+     - Draining every word on top of an update read per segment oversubscribes
+       a bank's read port on oriented texture.
+     - serious
+     - The first update of a fresh word needs no read, so a word updated n times
+       costs n reads with its drain. Drain reads take free cycles and are urgent
+       only by the rule in the specification, Drain.
+     - ``workload`` rate and per-bank read report, ``conflicts``
+   * - 5
+     - Reading the merge store through one port cannot meet the tile-end table.
+     - serious
+     - Streaming merge over both memories, 88 cycles for block row 7. The
+       tile-end table needs 160 of 192 cycles.
+     - tile-end assertion in every run with ``cand_ready`` high
+   * - 6
+     - Modes 2 and 66 share bank 0, so noisy 45-degree texture needs two bank-0
+       cycles a segment.
+     - serious
+     - Mode 66 lives in bank 7, word 2.
+     - ``workload`` noisy 45-degree tiles, ``tests/test_model.py`` bank table
+   * - 7
+     - Framing by beat count never recovers after a core reset in mid-tile or a
+       tile of the wrong length.
+     - serious
+     - Tiles are framed by ``tuser`` and ``tlast``. Faulty tiles are padded or
+       cut, flagged and counted. After a core reset beats are dropped until
+       ``tuser``.
+     - ``frame_errors``, ``core_reset``
+   * - 8
+     - The first AHB transfer after a fabric reset is lost behind a reset
+       synchronizer.
+     - serious
+     - ``hresetn`` is a synchronous input used through logic only.
+     - ``fabric_reset``, write and read back in the first cycle after release
+   * - 9
+     - Synchronous resets miss flops behind closed clock gates, so ENABLE stays
+       1 after a fabric reset.
+     - serious
+     - Each domain's reset is ORed into the enable of every gate that feeds
+       reset flops.
+     - four-state reset simulation, ``fabric_reset`` with ENABLE set
+   * - 10
+     - M6 and M8 both run east to west, so the lower grid never reaches the
+       supply pins.
+     - serious
+     - Sparse M7 straps join M6 to M8.
+     - signoff grid and ir
+   * - 11
+     - STATUS cannot show the core in reset, because the snapshot's core side is
+       itself in reset.
+     - minor
+     - The core reset state crosses on its own synchronizer.
+     - ``core_reset`` (STATUS read with ``rst_n`` low), ``registers``
+   * - 12
+     - The macro model's same-word read and write assertion fires on forwarding
+       and during scan shift.
+     - minor
+     - No read is issued for a word in stage 2 or 3. The wrappers hold ``ren``
+       and ``wen`` low while ``scan_en`` is high.
+     - macro model assertions in every run, scan shift simulation
+   * - 13
+     - The stage budget leaves out the scan flop overhead, the clock path derate
+       and the early macro clock.
+     - minor
+     - 760 ps for a flop-to-flop stage, 690 ps into a macro.
+     - signoff timing
+   * - 14
+     - At 8 samples a cycle the window load takes 16.5 cycles, not 11.
+     - minor
+     - The gearbox takes up to 12 samples a cycle. The load is counted as 16
+       issue steps, which leaves 72 cycles of margin in 600.
+     - ``workload`` rate
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The tile-end budget leaves out block row 6, whose drain reads can be
+       starved by the updates of block row 7.
+     - serious
+     - The drain of block row 6 is urgent once the tile's last segment is
+       issued, and the drain of block row 7 always. The tile-end table counts
+       the pending row-6 drain, 160 cycles, about 180 in the worst case.
+     - tile-end assertion in ``workload``, ``conflicts`` and ``noise``
+   * - 2
+     - Output back pressure does not reliably stop the pixel stream, so a set
+       can be reopened before it has been drained.
+     - serious
+     - A set is released only after its drain, the issue point holds a block
+       row until its set is released, and a full record queue holds selection,
+       merge and drain.
+     - ``backpressure``
+   * - 3
+     - The frame-error bit changes a queued record and depends on output
+       timing.
+     - serious
+     - The bit is set from block row E on, by input position only, and fixed
+       when the block row is issued. Queued records never change.
+     - ``frame_errors`` with output back pressure, ``tests/test_model.py``
+   * - 4
+     - After a missing ``tlast``, the rules for excess beats and for a ``tuser``
+       beat disagree.
+     - serious
+     - A ``tuser`` beat always ends the tile in flight, also while excess beats
+       are dropped, and is beat 1 of the next tile. It is held while a short
+       tile is padded.
+     - ``frame_errors``
+
+Architecture changes
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 34 24
+
+   * - No.
+     - Case that could break the change
+     - Severity
+     - Answer
+     - Covered by
+   * - 1
+     - No final-count capture. On texture that keeps a bank's read port busy
+       every cycle, drain reads never find a free cycle and the set is never
+       released.
+     - serious
+     - The drain turns urgent when the issue point waits for its set, and then
+       runs at the pace of the merge. The holds this costs come out of the
+       72-cycle margin, and the bench reports them.
+     - ``conflicts``, ``workload`` rate
+   * - 2
+     - Bank-parallel beats in Z order and merge memories split by bank parity.
+       Block row 7 needs six reads a pair step, and the next tile's first block
+       row could overwrite a pair sum not yet read.
+     - serious
+     - The tile-end table counts 88 cycles for block row 7. The merge runs in
+       block row order, so the last read of a word comes before the next write.
+     - tile-end assertion in every run, macro model assertions,
+       ``tests/test_model.py`` parent sums and mode 66
+   * - 3
+     - Release after drain and the issue hold. With ``cand_ready`` low for a
+       long time, the issue point waits for a set whose drain waits for a full
+       record queue.
+     - serious
+     - The chain of waits ends at ``cand_ready`` alone, so the input stops
+       with nothing lost and resumes when records leave.
+     - ``backpressure``, ``gaps``
+   * - 4
+     - Frame-error bit by position and the ``tuser`` rule. A ``tuser`` beat
+       arrives while a short tile is padded and its records are queued.
+     - serious
+     - The held beat starts the next tile after the padding, and queued records
+       are never touched.
+     - ``frame_errors``, ``core_reset``
+   * - 5
+     - Queues of 4 segment entries with a registered stop. A queue at 3 entries
+       takes a push in the cycle the stop is computed.
+     - serious
+     - The stop is computed from the next occupancy, so that push is the last
+       one, and the held stages keep every segment in flight.
+     - ``conflicts`` with the queue overflow assertion, ``workload`` rate
