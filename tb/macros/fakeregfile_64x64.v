@@ -28,16 +28,26 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Gate-level runs start from random flop values, so the access checks start
+  // only after the bench's reset has had time to act.
+  reg [4:0] edges_seen = 5'd0;
+
+  always @(posedge rclk) begin
+    if (edges_seen != 5'd31) begin
+      edges_seen <= edges_seen + 5'd1;
+    end
+  end
+
   // Access checks
   always @(posedge rclk) begin
-    if (ren_in) begin
-      assert (raddr_in < USED) else $error("fakeregfile_64x64: read address %0d beyond the used words", raddr_in);
+    if (edges_seen == 5'd31 && ren_in) begin
+      assert (raddr_in < USED);
     end
-    if (wen_in) begin
-      assert (waddr_in < USED) else $error("fakeregfile_64x64: write address %0d beyond the used words", waddr_in);
+    if (edges_seen == 5'd31 && wen_in) begin
+      assert (waddr_in < USED);
     end
-    if (ren_in && wen_in) begin
-      assert (raddr_in != waddr_in) else $error("fakeregfile_64x64: read and write of word %0d in one cycle", raddr_in);
+    if (edges_seen == 5'd31 && ren_in && wen_in) begin
+      assert (raddr_in != waddr_in);
     end
   end
 

@@ -1,0 +1,1281 @@
+// Top-level testbench of carambola_ipa
+`timescale 1ns/1ps
+
+module carambola_ipa_tb;
+
+  // Tile and record sizes
+  localparam integer BEATS_PER_TILE = 363;
+  localparam integer RECORDS_PER_TILE = 85;
+  localparam integer LANES = 8;
+
+  // Targets
+  localparam integer TILE_CYCLES_LIMIT = 4800 / LANES;
+  localparam integer TILE_END_LIMIT = 192;
+
+  // Bench storage
+  localparam integer MAX_BEATS = 8192;
+  localparam integer MAX_RECORDS = 4096;
+  localparam integer MAX_TILES = 64;
+  localparam integer HISTORY = 2048;
+  localparam integer PIPE = 16;
+
+  // A counter read returns a snapshot at most this many core cycles old
+  localparam integer SNAPSHOT_AGE = 150;
+
+  // Register offsets
+  localparam [11:0] CTRL = 12'h000;
+  localparam [11:0] STATUS = 12'h004;
+  localparam [11:0] TILES_IN = 12'h008;
+  localparam [11:0] RECORDS_OUT = 12'h00C;
+  localparam [11:0] FRAME_ERRORS = 12'h010;
+  localparam [11:0] INPUT_STALLS = 12'h014;
+  localparam [11:0] OUTPUT_STALLS = 12'h018;
+  localparam [11:0] BANK_STALLS = 12'h01C;
+
+  // AHB transfer types and expected responses
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] BUSY = 2'd1;
+  localparam [1:0] NONSEQ = 2'd2;
+  localparam [1:0] SEQ = 2'd3;
+  localparam integer OKAY = 0;
+  localparam integer ERROR = 1;
+  localparam integer IGNORED = 2;
+
+  // Output ready patterns
+  localparam integer READY_HIGH = 0;
+  localparam integer READY_LOW = 1;
+  localparam integer READY_RANDOM = 2;
+  localparam integer READY_TOGGLE = 3;
+
+  // Clocks
+  real period_ns = 1.0;
+  reg clk = 1'b0;
+  reg hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The fabric clock starts at an odd offset so that its edges never line up with the core clock
+  initial begin
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  // Ports
+  reg rst_n = 1'b0;
+  reg hresetn = 1'b0;
+  reg [127:0] s_axis_tdata = 128'd0;
+  reg s_axis_tvalid = 1'b0;
+  reg s_axis_tuser = 1'b0;
+  reg s_axis_tlast = 1'b0;
+  wire s_axis_tready;
+  wire [95:0] cand_data;
+  wire cand_valid;
+  reg cand_ready = 1'b1;
+  reg hsel = 1'b0;
+  reg [11:0] haddr = 12'd0;
+  reg [1:0] htrans = IDLE;
+  reg hwrite = 1'b0;
+  reg [2:0] hsize = 3'd2;
+  reg [31:0] hwdata = 32'd0;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  reg scan_en = 1'b0;
+  reg [39:0] scan_in = 40'd0;
+  wire [39:0] scan_out;
+
+  // Another slave's wait state, seen by this slave as hready low
+  reg other_wait = 1'b0;
+  assign hready = hreadyout & ~other_wait;
+
+  carambola_ipa dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .cand_data(cand_data),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Verdict
+  string test_name = "workload";
+  integer error_count = 0;
+  integer error_limit = 1;
+  integer watchdog_cycles = 20000;
+  integer cycle = 0;
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    $display("BENCH FAIL %s: %s (at %0.3f ns, core cycle %0d)", test_name, message, $realtime, cycle);
+    if (error_count >= error_limit) $finish;
+  endtask
+
+  // Random numbers (xorshift, independent of the simulator's generator)
+  reg [31:0] random_state = 32'h2545_f491;
+
+  function automatic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic integer random_below(input integer limit);
+    reg [31:0] value;
+    value = next_random();
+    return (limit <= 1) ? 0 : integer'(value % limit);
+  endfunction
+
+  function automatic [127:0] random_word();
+    return {next_random(), next_random(), next_random(), next_random()};
+  endfunction
+
+  // Case files
+  reg [131:0] beat_memory [0:MAX_BEATS];
+  reg [95:0] record_memory [0:MAX_RECORDS];
+  integer beat_total = 0;
+  integer record_total = 0;
+
+  // Tiles of the case, found by the framing rules
+  integer tile_total = 0;
+  integer faulty_total = 0;
+  integer tile_first [0:MAX_TILES-1];
+  integer tile_last [0:MAX_TILES-1];
+  reg tile_faulty [0:MAX_TILES-1];
+
+  task automatic close_tile(input integer last_beat, input bit faulty);
+    tile_last[tile_total] = last_beat;
+    tile_faulty[tile_total] = faulty;
+    faulty_total = faulty_total + (faulty ? 1 : 0);
+    tile_total = tile_total + 1;
+  endtask
+
+  task automatic build_tiles;
+    integer index;
+    integer count;
+    integer state;
+    reg user;
+    reg last;
+    tile_total = 0;
+    faulty_total = 0;
+    count = 0;
+    state = 0;
+    for (index = 0; index < beat_total; index = index + 1) begin
+      user = beat_memory[index + 1][129];
+      last = beat_memory[index + 1][128];
+      if (tile_total >= MAX_TILES) begin
+        fail("the case has more tiles than the bench holds");
+        return;
+      end
+      if (user) begin
+        if (state == 1) close_tile(index - 1, 1'b1);
+        tile_first[tile_total] = index;
+        count = 1;
+        state = 1;
+        if (last) begin
+          close_tile(index, 1'b1);
+          state = 0;
+        end
+      end else if (state == 1) begin
+        count = count + 1;
+        if (last) begin
+          close_tile(index, count != BEATS_PER_TILE);
+          state = 0;
+        end else if (count == BEATS_PER_TILE) begin
+          close_tile(index, 1'b1);
+          state = 2;
+        end
+      end else if (state == 2 && last) begin
+        state = 0;
+      end
+    end
+    if (state == 1) fail("the case ends inside a tile");
+    if (tile_total * RECORDS_PER_TILE != record_total)
+      fail($sformatf("the case has %0d tiles but %0d records", tile_total, record_total));
+  endtask
+
+  task automatic load_case(input string name);
+    string path;
+    beat_memory[0] = {132{1'b1}};
+    record_memory[0] = {96{1'b1}};
+    path = {"tests/cases/", name, ".beats.hex"};
+    $readmemh(path, beat_memory);
+    path = {"tests/cases/", name, ".records.hex"};
+    $readmemh(path, record_memory);
+    if ($isunknown(beat_memory[0]) || beat_memory[0] == 0 || beat_memory[0] > 132'(MAX_BEATS)) begin
+      fail($sformatf("tests/cases/%s.beats.hex is missing or has a bad count", name));
+      return;
+    end
+    if ($isunknown(record_memory[0]) || record_memory[0] == 0 || record_memory[0] > 96'(MAX_RECORDS)) begin
+      fail($sformatf("tests/cases/%s.records.hex is missing or has a bad count", name));
+      return;
+    end
+    beat_total = integer'(beat_memory[0]);
+    record_total = integer'(record_memory[0]);
+    build_tiles();
+    $display("case %s: %0d beats, %0d tiles (%0d faulty), %0d records", name, beat_total, tile_total, faulty_total,
+             record_total);
+  endtask
+
+  function automatic string describe(input [95:0] record);
+    return $sformatf("tile %0d level %0d column %0d row %0d modes %0d %0d %0d weights %0d %0d %0d error %0d spare %h",
+                     record[7:0], record[9:8], record[12:10], record[15:13], record[22:16], record[29:23],
+                     record[36:30], record[52:37], record[68:53], record[84:69], record[85], record[95:86]);
+  endfunction
+
+  // Reset of the core as the counters see it: rst_n sampled one, two and three core edges ago
+  reg rst_n_seen1 = 1'b1;
+  reg rst_n_seen2 = 1'b1;
+  reg rst_n_seen3 = 1'b1;
+
+  // Counters as the core must keep them
+  integer tiles_seen = 0;
+  integer records_seen = 0;
+  integer input_stalls_seen = 0;
+  integer output_stalls_seen = 0;
+  reg count_clear = 1'b0;
+  integer history_tiles [0:HISTORY-1];
+  integer history_records [0:HISTORY-1];
+  integer history_input_stalls [0:HISTORY-1];
+  integer history_output_stalls [0:HISTORY-1];
+
+  // Record checking
+  integer record_pointer = 0;
+  integer record_limit = 0;
+  integer ready_low_cycle = 0;
+  integer tile_end_worst = -1;
+  integer tile_end_tiles = 0;
+  reg tile_end_bound = 1'b0;
+  reg output_held = 1'b0;
+  reg [95:0] output_held_data = 96'd0;
+
+  // Source state
+  integer beat_handshake_cycle [0:MAX_BEATS-1];
+  integer src_next = 0;
+  reg src_abort = 1'b0;
+  integer gap_percent = 0;
+  integer gap_max = 1;
+  integer pause_permille = 0;
+  integer pause_max = 1;
+  integer edge_pause_percent = 0;
+
+  task automatic check_record(input [95:0] data);
+    integer tile;
+    integer last_beat;
+    integer latency;
+    if (record_pointer >= record_limit) begin
+      fail($sformatf("extra record %0d after the %0d expected: %s", record_pointer, record_limit, describe(data)));
+    end else begin
+      if (data !== record_memory[record_pointer + 1]) begin
+        $display("record %0d of tile %0d differs", record_pointer, record_pointer / RECORDS_PER_TILE);
+        $display("  expected %h: %s", record_memory[record_pointer + 1], describe(record_memory[record_pointer + 1]));
+        $display("  received %h: %s", data, describe(data));
+        fail($sformatf("record %0d mismatch", record_pointer));
+      end
+      if (record_pointer % RECORDS_PER_TILE == RECORDS_PER_TILE - 1) begin
+        tile = record_pointer / RECORDS_PER_TILE;
+        last_beat = tile_last[tile];
+        if (!tile_faulty[tile] && beat_handshake_cycle[last_beat] >= 0 && ready_low_cycle < beat_handshake_cycle[last_beat]) begin
+          latency = cycle - beat_handshake_cycle[last_beat];
+          $display("tile %0d: last beat at cycle %0d, last record at cycle %0d, %0d cycles", tile,
+                   beat_handshake_cycle[last_beat], cycle, latency);
+          tile_end_tiles = tile_end_tiles + 1;
+          if (latency > tile_end_worst) tile_end_worst = latency;
+          if (tile_end_bound && latency > TILE_END_LIMIT)
+            fail($sformatf("tile %0d: last record %0d cycles after its last beat, limit %0d", tile, latency, TILE_END_LIMIT));
+        end
+      end
+    end
+    record_pointer = record_pointer + 1;
+  endtask
+
+  // Core clock monitor
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_n_seen1 <= rst_n;
+    rst_n_seen2 <= rst_n_seen1;
+    rst_n_seen3 <= rst_n_seen2;
+
+    // The reset acts from the third edge after rst_n falls and holds until two edges after it rises
+    if (cycle >= 4) begin
+      if ($isunknown(s_axis_tready) || $isunknown(cand_valid))
+        fail($sformatf("s_axis_tready %b or cand_valid %b is unknown", s_axis_tready, cand_valid));
+      if (!rst_n_seen3 && s_axis_tready === 1'b1) fail("s_axis_tready is high in core reset or the cycle after it");
+      if (!rst_n_seen3 && cand_valid === 1'b1) fail("cand_valid is high in core reset or the cycle after it");
+      if (output_held && rst_n_seen3) begin
+        if (cand_valid !== 1'b1) fail("cand_valid dropped without a handshake");
+        else if (cand_data !== output_held_data)
+          fail($sformatf("cand_data changed while cand_ready was low: %h to %h", output_held_data, cand_data));
+      end
+    end
+    if (cycle >= 4 && scan_out !== 40'd0) fail($sformatf("scan_out reads %h, not 0", scan_out));
+    output_held <= cand_valid === 1'b1 && cand_ready === 1'b0;
+    output_held_data <= cand_data;
+
+    // Records
+    if (cand_ready !== 1'b1) ready_low_cycle = cycle;
+    if (cycle >= 4 && cand_valid === 1'b1 && cand_ready === 1'b1) check_record(cand_data);
+
+    // Counters
+    if (!rst_n_seen2 || count_clear) begin
+      tiles_seen <= 0;
+      records_seen <= 0;
+      input_stalls_seen <= 0;
+      output_stalls_seen <= 0;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready === 1'b1 && s_axis_tuser) tiles_seen <= tiles_seen + 1;
+      if (cand_valid === 1'b1 && cand_ready) records_seen <= records_seen + 1;
+      if (s_axis_tvalid && s_axis_tready === 1'b0) input_stalls_seen <= input_stalls_seen + 1;
+      if (cand_valid === 1'b1 && !cand_ready) output_stalls_seen <= output_stalls_seen + 1;
+    end
+    history_tiles[cycle % HISTORY] <= tiles_seen;
+    history_records[cycle % HISTORY] <= records_seen;
+    history_input_stalls[cycle % HISTORY] <= input_stalls_seen;
+    history_output_stalls[cycle % HISTORY] <= output_stalls_seen;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d core cycles", watchdog_cycles));
+      $finish;
+    end
+  end
+
+  // Output ready
+  integer ready_mode = READY_HIGH;
+  integer ready_low_percent = 50;
+  integer ready_low_max = 1;
+  integer ready_high_max = 1;
+  integer ready_hold = 0;
+
+  always @(posedge clk) begin
+    if (ready_mode == READY_HIGH) begin
+      cand_ready <= 1'b1;
+    end else if (ready_mode == READY_LOW) begin
+      cand_ready <= 1'b0;
+    end else if (ready_mode == READY_TOGGLE) begin
+      cand_ready <= ~cand_ready;
+    end else if (ready_hold > 0) begin
+      ready_hold <= ready_hold - 1;
+    end else if (random_below(100) < ready_low_percent) begin
+      cand_ready <= 1'b0;
+      ready_hold <= random_below(ready_low_max);
+    end else begin
+      cand_ready <= 1'b1;
+      ready_hold <= random_below(ready_high_max);
+    end
+  end
+
+  // Fabric clock monitor
+  reg hresetn_seen = 1'b1;
+  reg address_taken = 1'b0;
+  reg error_first = 1'b0;
+  integer hclk_edges = 0;
+
+  always @(posedge hclk) begin
+    hclk_edges <= hclk_edges + 1;
+    if (hclk_edges >= 2) begin
+      if ($isunknown(hreadyout) || $isunknown(hresp)) begin
+        fail($sformatf("hreadyout %b or hresp %b is unknown", hreadyout, hresp));
+      end else if (!hresetn_seen) begin
+        if (!(hreadyout && !hresp)) fail("hreadyout must be high and hresp low in fabric reset");
+      end else if (error_first) begin
+        if (!(hreadyout && hresp)) fail("the second cycle of an ERROR response is missing");
+      end else if (!address_taken) begin
+        if (!(hreadyout && !hresp)) fail($sformatf("response hreadyout %b hresp %b without a transfer", hreadyout, hresp));
+      end else if (!hreadyout && !hresp) begin
+        fail("wait state on a transfer");
+      end
+    end
+    hresetn_seen <= hresetn;
+    address_taken <= hresetn && hsel && htrans[1] && hready;
+    error_first <= hresetn && hreadyout === 1'b0 && hresp === 1'b1;
+  end
+
+  // Waits
+  task automatic wait_clk(input integer count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input integer count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // AHB master: a list of transfers, pipelined, with the next address phase held while hready is low
+  reg pipe_write [0:PIPE-1];
+  reg pipe_select [0:PIPE-1];
+  reg [11:0] pipe_address [0:PIPE-1];
+  reg [2:0] pipe_size [0:PIPE-1];
+  reg [1:0] pipe_trans [0:PIPE-1];
+  reg [31:0] pipe_wdata [0:PIPE-1];
+  integer pipe_expect [0:PIPE-1];
+  reg [31:0] pipe_rdata [0:PIPE-1];
+
+  task automatic pipe_set(input integer index, input bit write, input [11:0] address, input [2:0] size,
+                          input [1:0] trans, input [31:0] wdata, input integer expect_response);
+    pipe_write[index] = write;
+    pipe_select[index] = 1'b1;
+    pipe_address[index] = address;
+    pipe_size[index] = size;
+    pipe_trans[index] = trans;
+    pipe_wdata[index] = wdata;
+    pipe_expect[index] = expect_response;
+    pipe_rdata[index] = 32'd0;
+  endtask
+
+  task automatic drive_address(input integer index);
+    hsel <= pipe_select[index];
+    htrans <= pipe_trans[index];
+    haddr <= pipe_address[index];
+    hwrite <= pipe_write[index];
+    hsize <= pipe_size[index];
+  endtask
+
+  task automatic drive_idle;
+    reg [31:0] junk;
+    junk = next_random();
+    hsel <= 1'b0;
+    htrans <= IDLE;
+    haddr <= junk[11:0];
+    hwrite <= junk[12];
+    hsize <= junk[15:13];
+  endtask
+
+  // Drives the first address phase at once: the caller stands just after a rising hclk edge
+  task automatic ahb_run(input integer count);
+    integer address_index;
+    integer data_index;
+    integer error_cycles;
+    string what;
+    address_index = 0;
+    data_index = -1;
+    error_cycles = 0;
+    drive_address(0);
+    while (address_index < count || data_index >= 0) begin
+      @(posedge hclk);
+      if (data_index >= 0) begin
+        what = $sformatf("%s of %03h size %0d", pipe_write[data_index] ? "write" : "read", pipe_address[data_index],
+                         pipe_size[data_index]);
+        if (hreadyout === 1'b1) begin
+          if (pipe_expect[data_index] == ERROR) begin
+            if (hresp !== 1'b1 || error_cycles != 1) fail($sformatf("%s: no two-cycle ERROR response", what));
+          end else if (hresp !== 1'b0) begin
+            fail($sformatf("%s: ERROR response, OKAY expected", what));
+          end
+          pipe_rdata[data_index] = hrdata;
+          data_index = -1;
+          error_cycles = 0;
+        end else begin
+          if (hresp !== 1'b1 || error_cycles != 0 || pipe_expect[data_index] != ERROR)
+            fail($sformatf("%s: hreadyout %b hresp %b, not %s", what, hreadyout, hresp,
+                           pipe_expect[data_index] == ERROR ? "an ERROR response" : "zero wait states"));
+          error_cycles = error_cycles + 1;
+        end
+      end
+      if (hready === 1'b1 && address_index < count) begin
+        data_index = address_index;
+        hwdata <= pipe_write[data_index] ? pipe_wdata[data_index] : next_random();
+        address_index = address_index + 1;
+        if (address_index < count) drive_address(address_index);
+        else drive_idle();
+        if (!(pipe_select[data_index] && pipe_trans[data_index][1])) begin
+          // No transfer: only the OKAY of the idle cycle after it is checked, by the monitor
+          data_index = -1;
+          if (address_index >= count) begin
+            @(posedge hclk);
+          end
+        end
+      end
+    end
+    hwdata <= next_random();
+  endtask
+
+  task automatic ahb_write(input [11:0] address, input [31:0] data);
+    @(posedge hclk);
+    pipe_set(0, 1'b1, address, 3'd2, NONSEQ, data, OKAY);
+    ahb_run(1);
+  endtask
+
+  task automatic ahb_read(input [11:0] address, output [31:0] data);
+    @(posedge hclk);
+    pipe_set(0, 1'b0, address, 3'd2, NONSEQ, 32'd0, OKAY);
+    ahb_run(1);
+    data = pipe_rdata[0];
+  endtask
+
+  task automatic check_register(input [11:0] address, input [31:0] expected, input string name);
+    reg [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  task automatic poll_status(input integer bit_index, input bit level, input integer reads, input string name);
+    reg [31:0] value;
+    integer count;
+    count = 0;
+    value = 32'd0;
+    while (count < reads) begin
+      ahb_read(STATUS, value);
+      if (value[bit_index] === level) break;
+      count = count + 1;
+    end
+    if (value[bit_index] !== level) fail($sformatf("STATUS.%s did not read %0d within %0d reads", name, level, reads));
+  endtask
+
+  // Counters through AHB
+  function automatic string counter_name(input [11:0] address);
+    case (address)
+      TILES_IN: return "TILES_IN";
+      RECORDS_OUT: return "RECORDS_OUT";
+      FRAME_ERRORS: return "FRAME_ERRORS";
+      INPUT_STALLS: return "INPUT_STALLS";
+      OUTPUT_STALLS: return "OUTPUT_STALLS";
+      BANK_STALLS: return "BANK_STALLS";
+      CTRL: return "CTRL";
+      default: return "STATUS";
+    endcase
+  endfunction
+
+  function automatic integer count_now(input [11:0] address);
+    case (address)
+      TILES_IN: return tiles_seen;
+      RECORDS_OUT: return records_seen;
+      INPUT_STALLS: return input_stalls_seen;
+      default: return output_stalls_seen;
+    endcase
+  endfunction
+
+  function automatic integer count_then(input [11:0] address, input integer when);
+    if (when < 0) return 0;
+    case (address)
+      TILES_IN: return history_tiles[when % HISTORY];
+      RECORDS_OUT: return history_records[when % HISTORY];
+      INPUT_STALLS: return history_input_stalls[when % HISTORY];
+      default: return history_output_stalls[when % HISTORY];
+    endcase
+  endfunction
+
+  // A counter read in traffic lies between the bench's count a snapshot age ago and its count now
+  task automatic live_check(input [11:0] address, input bit allow_zero);
+    reg [31:0] value;
+    integer start;
+    integer low;
+    integer high;
+    start = cycle;
+    ahb_read(address, value);
+    low = count_then(address, start - SNAPSHOT_AGE);
+    high = count_now(address);
+    if (!(allow_zero && value === 32'd0) && ($isunknown(value) || value > high || value < low))
+      fail($sformatf("%s reads %0d in traffic, expected %0d to %0d", counter_name(address), value, low, high));
+  endtask
+
+  // Index of the tile that has at least 30 beats in and its last beat still to come, else -1
+  function automatic integer tile_in_flight();
+    integer tile;
+    for (tile = 0; tile < tile_total; tile = tile + 1)
+      if (src_next >= tile_first[tile] + 30 && src_next <= tile_last[tile]) return tile;
+    return -1;
+  endfunction
+
+  task automatic check_busy;
+    reg [31:0] value;
+    integer tile;
+    tile = tile_in_flight();
+    ahb_read(STATUS, value);
+    if (tile >= 0 && tile_in_flight() == tile && value[2:0] !== 3'b110)
+      fail($sformatf("STATUS reads %h with tile %0d in flight, expected BUSY and ENABLED", value, tile));
+  endtask
+
+  reg traffic_done = 1'b0;
+
+  task automatic live_traffic;
+    integer which;
+    which = 0;
+    while (!traffic_done) begin
+      wait_clk(150 + random_below(250));
+      if (traffic_done) break;
+      case (which)
+        0: live_check(TILES_IN, 1'b0);
+        1: live_check(RECORDS_OUT, 1'b0);
+        2: live_check(INPUT_STALLS, 1'b0);
+        3: live_check(OUTPUT_STALLS, 1'b0);
+        default: check_busy();
+      endcase
+      which = (which + 1) % 5;
+    end
+  endtask
+
+  // Reads every register in one NONSEQ and SEQ burst once the block is idle and compares the counters
+  task automatic check_counters(input integer frame_errors, input bit enabled, input bit all_zero);
+    integer index;
+    reg [31:0] expected [0:7];
+    wait_hclk(80);
+    @(posedge hclk);
+    for (index = 0; index < 8; index = index + 1)
+      pipe_set(index, 1'b0, 12'(4 * index), 3'd2, index == 0 ? NONSEQ : SEQ, 32'd0, OKAY);
+    ahb_run(8);
+    expected[0] = {31'd0, enabled};
+    expected[1] = {29'd0, enabled, 2'b00};
+    expected[2] = tiles_seen;
+    expected[3] = records_seen;
+    expected[4] = frame_errors;
+    expected[5] = input_stalls_seen;
+    expected[6] = output_stalls_seen;
+    expected[7] = all_zero ? 32'd0 : pipe_rdata[7];
+    if (all_zero)
+      for (index = 2; index < 8; index = index + 1)
+        if (expected[index] != 0) fail($sformatf("the bench's own %s count is %0d, not 0", counter_name(12'(4 * index)), expected[index]));
+    for (index = 0; index < 8; index = index + 1)
+      if (pipe_rdata[index] !== expected[index])
+        fail($sformatf("%s reads %0d (%h), expected %0d", counter_name(12'(4 * index)), pipe_rdata[index],
+                       pipe_rdata[index], expected[index]));
+    $display("counters: TILES_IN %0d RECORDS_OUT %0d FRAME_ERRORS %0d INPUT_STALLS %0d OUTPUT_STALLS %0d BANK_STALLS %0d",
+             pipe_rdata[2], pipe_rdata[3], pipe_rdata[4], pipe_rdata[5], pipe_rdata[6], pipe_rdata[7]);
+  endtask
+
+  // Tile source
+  task automatic send_beats(input integer first, input integer stop);
+    integer index;
+    integer idle;
+    reg [131:0] beat;
+    index = first;
+    while (index < stop && !src_abort) begin
+      beat = beat_memory[index + 1];
+      idle = 0;
+      if (gap_percent > 0 && random_below(100) < gap_percent) idle = 1 + random_below(gap_max);
+      if (pause_permille > 0 && random_below(1000) < pause_permille) idle = 20 + random_below(pause_max);
+      if (edge_pause_percent > 0 && (beat[129] || beat[128]) && random_below(100) < edge_pause_percent)
+        idle = 5 + random_below(100);
+      if (idle > 0) begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= random_word();
+        s_axis_tuser <= random_below(2) == 1;
+        s_axis_tlast <= random_below(2) == 1;
+        wait_clk(idle);
+        if (src_abort) break;
+      end
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat[127:0];
+      s_axis_tuser <= beat[129];
+      s_axis_tlast <= beat[128];
+      @(posedge clk);
+      while (s_axis_tready !== 1'b1 && !src_abort) @(posedge clk);
+      if (s_axis_tready === 1'b1) begin
+        beat_handshake_cycle[index] = cycle;
+        index = index + 1;
+        src_next = index;
+      end
+    end
+    s_axis_tvalid <= 1'b0;
+  endtask
+
+  // Offers one beat without tuser and reports whether it was taken within a number of cycles
+  task automatic offer_stray_beat(input integer cycles, output bit taken);
+    integer count;
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= random_word();
+    s_axis_tuser <= 1'b0;
+    s_axis_tlast <= random_below(2) == 1;
+    count = 0;
+    taken = 1'b0;
+    while (count < cycles && !taken) begin
+      @(posedge clk);
+      taken = s_axis_tready === 1'b1;
+      count = count + 1;
+    end
+    s_axis_tvalid <= 1'b0;
+  endtask
+
+  task automatic new_epoch;
+    integer index;
+    record_pointer = 0;
+    record_limit = 0;
+    src_next = 0;
+    src_abort = 1'b0;
+    for (index = 0; index < MAX_BEATS; index = index + 1) beat_handshake_cycle[index] = -1;
+  endtask
+
+  task automatic wait_records(input integer timeout);
+    integer start;
+    start = cycle;
+    while (record_pointer < record_limit && cycle - start < timeout) @(posedge clk);
+    if (record_pointer < record_limit)
+      fail($sformatf("only %0d of %0d records arrived within %0d cycles", record_pointer, record_limit, timeout));
+  endtask
+
+  // Resets and enable
+  task automatic start_up;
+    wait_hclk(12);
+    hresetn <= 1'b1;
+    wait_clk(2);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_clk(16);
+  endtask
+
+  task automatic enable_core;
+    ahb_write(CTRL, 32'd1);
+    poll_status(2, 1'b1, 20, "ENABLED");
+  endtask
+
+  integer records_before_reset = 0;
+  integer tiles_before_reset = 0;
+  integer reset_cycle = 0;
+
+  task automatic assert_core_reset;
+    @(posedge clk);
+    #(period_ns * 0.37);
+    records_before_reset = records_seen;
+    tiles_before_reset = tiles_seen;
+    reset_cycle = cycle;
+    rst_n = 1'b0;
+    src_abort = 1'b1;
+  endtask
+
+  task automatic release_core_reset;
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    s_axis_tvalid <= 1'b0;
+    new_epoch();
+  endtask
+
+  // Figures
+  task automatic report_tile_cycles(input string figure, input bit hold);
+    integer span;
+    integer intervals;
+    intervals = tile_total - 1;
+    span = beat_handshake_cycle[tile_first[tile_total - 1]] - beat_handshake_cycle[tile_first[0]];
+    $display("FIGURE %s %0d", figure, (span + intervals - 1) / intervals);
+    if (hold && span > TILE_CYCLES_LIMIT * intervals)
+      fail($sformatf("%0d cycles for %0d tiles, above %0d a tile", span, intervals, TILE_CYCLES_LIMIT));
+  endtask
+
+  task automatic report_tile_end;
+    if (tile_end_tiles == 0) begin
+      fail("no tile-end latency was measured");
+    end else begin
+      $display("tile end: worst %0d cycles over %0d tiles", tile_end_worst, tile_end_tiles);
+      $display("FIGURE tile_end_cycles %0d", tile_end_worst);
+    end
+  endtask
+
+  // Runs
+
+  // A case file from a core reset, source always valid, cand_ready high
+  task automatic run_case(input string name);
+    reg [31:0] value;
+    load_case(name);
+    start_up();
+    enable_core();
+    tile_end_bound = 1'b1;
+    record_limit = record_total;
+    traffic_done = 1'b0;
+    fork
+      begin
+        send_beats(0, beat_total);
+        wait_records(4000);
+        traffic_done = 1'b1;
+      end
+      live_traffic();
+    join
+    wait_clk(200);
+    check_counters(faulty_total, 1'b1, 1'b0);
+    if (tiles_seen != tile_total) fail($sformatf("%0d tiles started, the case has %0d", tiles_seen, tile_total));
+    if (output_stalls_seen != 0) fail("OUTPUT_STALLS must be 0 with cand_ready high");
+    if (name == "conflicts") begin
+      ahb_read(BANK_STALLS, value);
+      if (value == 0) fail("BANK_STALLS is 0 on the conflict case");
+    end
+    report_tile_end();
+  endtask
+
+  task automatic test_workload;
+    run_case("workload");
+    $display("FIGURE lanes %0d", LANES);
+    report_tile_cycles("tile_cycles", 1'b1);
+  endtask
+
+  task automatic test_noise;
+    run_case("noise");
+    report_tile_cycles("noise_tile_cycles", 1'b0);
+  endtask
+
+  // Output back pressure, random and long enough to fill every queue
+  task automatic test_backpressure;
+    integer tiles;
+    integer held;
+    reg [31:0] value;
+    load_case("workload");
+    tiles = 6;
+    start_up();
+    enable_core();
+    record_limit = tiles * RECORDS_PER_TILE;
+    traffic_done = 1'b0;
+    fork
+      send_beats(0, tile_first[tiles]);
+      begin
+        ready_low_percent = 50;
+        ready_low_max = 1;
+        ready_high_max = 1;
+        ready_mode = READY_RANDOM;
+        wait (src_next > tile_first[1] + 100);
+
+        // Long stop: the source must come to a halt and no record may leave
+        ready_mode = READY_LOW;
+        wait_clk(2500);
+        held = src_next;
+        if (cand_valid !== 1'b1) fail("no record waits after 2500 cycles of back pressure");
+        wait_clk(500);
+        if (src_next != held) fail($sformatf("%0d beats taken in the last 500 of 3000 stopped cycles", src_next - held));
+
+        // Bursts of stop
+        ready_low_percent = 60;
+        ready_low_max = 200;
+        ready_high_max = 40;
+        ready_mode = READY_RANDOM;
+        wait (src_next > tile_first[3] + 200);
+        ready_mode = READY_TOGGLE;
+        wait (src_next > tile_first[4] + 200);
+        ready_low_percent = 30;
+        ready_low_max = 3;
+        ready_high_max = 3;
+        ready_mode = READY_RANDOM;
+        wait (src_next >= tile_first[tiles]);
+        ready_mode = READY_HIGH;
+        wait_records(4000);
+        traffic_done = 1'b1;
+      end
+      live_traffic();
+    join
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    if (output_stalls_seen == 0) fail("no output stall was counted");
+    ahb_read(BANK_STALLS, value);
+    if (value == 0) fail("BANK_STALLS is 0 after the issue point waited for a set");
+  endtask
+
+  // Input gaps and pauses, with junk on the bus while tvalid is low
+  task automatic test_gaps;
+    integer tiles;
+    load_case("workload");
+    tiles = 6;
+    start_up();
+    enable_core();
+    tile_end_bound = 1'b1;
+    record_limit = tiles * RECORDS_PER_TILE;
+    gap_percent = 25;
+    gap_max = 4;
+    pause_permille = 8;
+    pause_max = 180;
+    edge_pause_percent = 40;
+    traffic_done = 1'b0;
+    fork
+      begin
+        send_beats(0, tile_first[tiles]);
+        wait_records(4000);
+        traffic_done = 1'b1;
+      end
+      live_traffic();
+    join
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    report_tile_end();
+  endtask
+
+  // Core reset alone, in mid-tile with records queued and again with records leaving
+  task automatic test_core_reset;
+    bit taken;
+    integer index;
+    load_case("workload");
+    start_up();
+    enable_core();
+    tile_end_bound = 1'b1;
+
+    // Reset with records queued behind a stopped output
+    record_limit = 3 * RECORDS_PER_TILE;
+    fork
+      send_beats(0, tile_first[3]);
+      begin
+        wait (src_next > tile_first[2] + 100);
+        ready_mode = READY_LOW;
+        wait_clk(300);
+        if (cand_valid !== 1'b1) fail("no record is pending before the core reset");
+        assert_core_reset();
+      end
+    join
+    $display("core reset at cycle %0d with %0d records out, %0d tiles started", reset_cycle, records_before_reset,
+             tiles_before_reset);
+
+    // A beat without tuser waits on the bus through the reset
+    wait_clk(4);
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= random_word();
+    s_axis_tuser <= 1'b0;
+    s_axis_tlast <= 1'b0;
+    poll_status(0, 1'b1, 40, "CORE_RESET");
+    check_register(CTRL, 32'd1, "CTRL in core reset");
+    check_register(TILES_IN, tiles_before_reset, "TILES_IN in core reset");
+    check_register(RECORDS_OUT, records_before_reset, "RECORDS_OUT in core reset");
+    while (cycle < reset_cycle + 200) @(posedge clk);
+    release_core_reset();
+    ready_mode = READY_HIGH;
+    poll_status(0, 1'b0, 40, "CORE_RESET");
+    check_counters(0, 1'b1, 1'b1);
+
+    // Beats without tuser are dropped while enabled and idle
+    for (index = 0; index < 3; index = index + 1) begin
+      offer_stray_beat(20, taken);
+      if (!taken) fail("a beat without tuser was not taken while enabled and idle");
+    end
+
+    // Reset while records of tile 0 are leaving
+    record_limit = RECORDS_PER_TILE;
+    fork
+      send_beats(0, tile_first[1]);
+      begin
+        wait (src_next > 200);
+        wait_clk(random_below(8));
+        assert_core_reset();
+      end
+    join
+    if (record_pointer == 0) fail("no record left before the second core reset");
+    $display("second core reset after %0d records of tile 0", record_pointer);
+    wait_clk(60);
+
+    // The first beat is offered in the first cycle after the release and must wait
+    release_core_reset();
+    record_limit = 4 * RECORDS_PER_TILE;
+    @(posedge clk);
+    send_beats(0, tile_first[4]);
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    report_tile_end();
+  endtask
+
+  // Fabric reset alone, in AHB traffic with the core busy
+  task automatic test_fabric_reset;
+    integer start;
+    load_case("workload");
+    start_up();
+    enable_core();
+    tile_end_bound = 1'b1;
+    record_limit = 6 * RECORDS_PER_TILE;
+    fork
+      send_beats(0, tile_first[6]);
+      begin
+        wait (src_next > tile_first[2] + 120);
+
+        // Reset in the data phase of a read, with the next read in its address phase
+        $display("fabric reset at core cycle %0d, beat %0d of tile 2", cycle, src_next - tile_first[2]);
+        @(posedge hclk);
+        pipe_set(0, 1'b0, RECORDS_OUT, 3'd2, NONSEQ, 32'd0, OKAY);
+        drive_address(0);
+        @(posedge hclk);
+        pipe_set(0, 1'b0, TILES_IN, 3'd2, NONSEQ, 32'd0, OKAY);
+        drive_address(0);
+        hresetn <= 1'b0;
+
+        // Writes of ENABLE in reset are ignored, so the core stops after the tile in flight
+        pipe_set(0, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, IGNORED);
+        start = -1;
+        while (start < 0 || cycle < start + 400) begin
+          @(posedge hclk);
+          drive_address(0);
+          hwdata <= 32'd1;
+          if (start < 0 && src_next > tile_last[2] && record_pointer >= 3 * RECORDS_PER_TILE) start = cycle;
+        end
+        if (src_next != tile_first[3] || tiles_seen != 3)
+          fail($sformatf("a tile started in fabric reset (%0d tiles, beat %0d)", tiles_seen, src_next));
+        $display("tile 2 complete at core cycle %0d, tile 3 still waiting at core cycle %0d", start, cycle);
+
+        // Write and read back CTRL from the first cycle after the release
+        @(posedge hclk);
+        hresetn <= 1'b1;
+        pipe_set(0, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
+        pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(2);
+        if (pipe_rdata[1] !== 32'd1) fail($sformatf("CTRL reads %h after the first write out of fabric reset", pipe_rdata[1]));
+        $display("fabric reset released, CTRL written and read back from the first cycle, core cycle %0d", cycle);
+
+        // Shadows read 0 until their first snapshot, then follow the core
+        live_check(TILES_IN, 1'b1);
+        wait_hclk(60);
+        live_check(TILES_IN, 1'b0);
+        live_check(RECORDS_OUT, 1'b0);
+        live_check(INPUT_STALLS, 1'b0);
+        poll_status(2, 1'b1, 20, "ENABLED");
+
+        // Short reset in a burst while tile 4 is in flight
+        wait (src_next > tile_first[4] + 150);
+        @(posedge hclk);
+        pipe_set(0, 1'b0, TILES_IN, 3'd2, NONSEQ, 32'd0, OKAY);
+        drive_address(0);
+        @(posedge hclk);
+        pipe_set(0, 1'b0, RECORDS_OUT, 3'd2, SEQ, 32'd0, OKAY);
+        drive_address(0);
+        @(posedge hclk);
+        pipe_set(0, 1'b0, FRAME_ERRORS, 3'd2, SEQ, 32'd0, OKAY);
+        drive_address(0);
+        hresetn <= 1'b0;
+        wait_hclk(3);
+        hresetn <= 1'b1;
+        pipe_set(0, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
+        pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(2);
+        if (pipe_rdata[1] !== 32'd1) fail($sformatf("CTRL reads %h after the second fabric reset", pipe_rdata[1]));
+        wait_hclk(60);
+        live_check(RECORDS_OUT, 1'b0);
+      end
+    join
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    report_tile_end();
+  endtask
+
+  // Every register, every error kind, CLEAR in traffic and when idle
+  task automatic test_registers;
+    reg [31:0] value;
+    integer index;
+    integer clear_start [0:3];
+    integer clear_end [0:3];
+    integer low;
+    integer high;
+    reg [11:0] address;
+    load_case("workload");
+    start_up();
+    record_limit = 4 * RECORDS_PER_TILE;
+    wait_clk(30);
+
+    // Reset values and unmapped bits
+    check_counters(0, 1'b0, 1'b1);
+    ahb_write(CTRL, 32'hFFFF_FFFE);
+    check_register(CTRL, 32'd0, "CTRL after writing every bit but ENABLE");
+    check_register(STATUS, 32'd0, "STATUS disabled");
+
+    fork
+      send_beats(0, tile_first[4]);
+      begin
+        // The first beat waits while disabled
+        wait_clk(50);
+        if (src_next != 0 || tiles_seen != 0) fail("a beat was taken while disabled");
+
+        // Transfers that must have no effect; each write would set ENABLE
+        for (index = 0; index < 16; index = index + 1) begin
+          if (index / 2 != 2) begin
+            @(posedge hclk);
+            pipe_set(0, index % 2 == 0, CTRL, 3'(index / 2), NONSEQ, 32'd1, ERROR);
+            ahb_run(1);
+          end
+        end
+        for (index = 0; index < 24; index = index + 1) begin
+          case (index / 2)
+            0: address = 12'h020;
+            1: address = 12'h024;
+            2: address = 12'h040;
+            3: address = 12'h080;
+            4: address = 12'h100;
+            5: address = 12'h200;
+            6: address = 12'h400;
+            7: address = 12'h800;
+            8: address = 12'hFFC;
+            9: address = 12'h820;
+            10: address = 12'h3E0;
+            default: address = 12'h03C;
+          endcase
+          @(posedge hclk);
+          pipe_set(0, index % 2 == 0, address, 3'd2, NONSEQ, 32'd1, ERROR);
+          ahb_run(1);
+        end
+
+        // Writes to read-only registers are ignored with OKAY
+        for (index = 1; index < 8; index = index + 1) ahb_write(12'(4 * index), 32'hFFFF_FFFF);
+
+        // IDLE and BUSY with hsel, and NONSEQ without hsel
+        @(posedge hclk);
+        pipe_set(0, 1'b1, CTRL, 3'd2, IDLE, 32'd1, OKAY);
+        pipe_set(1, 1'b1, CTRL, 3'd2, BUSY, 32'd1, OKAY);
+        pipe_set(2, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
+        pipe_select[2] = 1'b0;
+        pipe_set(3, 1'b0, STATUS, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(4);
+        if (pipe_rdata[3] !== 32'd0) fail($sformatf("STATUS reads %h after transfers without effect", pipe_rdata[3]));
+
+        // ERROR followed at once by a read, held through the first ERROR cycle
+        @(posedge hclk);
+        pipe_set(0, 1'b1, CTRL, 3'd0, NONSEQ, 32'd1, ERROR);
+        pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
+        pipe_set(2, 1'b1, CTRL, 3'd1, NONSEQ, 32'd1, ERROR);
+        pipe_set(3, 1'b0, FRAME_ERRORS, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(4);
+        if (pipe_rdata[1] !== 32'd0) fail($sformatf("CTRL reads %h after a write with ERROR", pipe_rdata[1]));
+
+        // An address phase while another slave holds hready low is taken only when hready rises
+        @(posedge hclk);
+        other_wait <= 1'b1;
+        pipe_set(0, 1'b1, CTRL, 3'd0, NONSEQ, 32'd1, ERROR);
+        drive_address(0);
+        wait_hclk(2);
+        other_wait <= 1'b0;
+        hwdata <= 32'd1;
+        ahb_run(1);
+
+        check_register(CTRL, 32'd0, "CTRL after transfers without effect");
+        if (src_next != 0 || tiles_seen != 0) fail("a beat was taken after transfers without effect");
+        live_check(INPUT_STALLS, 1'b0);
+        check_register(TILES_IN, 32'd0, "TILES_IN while disabled");
+
+        // Enable, and read back in the next address phase
+        @(posedge hclk);
+        pipe_set(0, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
+        pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(2);
+        if (pipe_rdata[1] !== 32'd1) fail($sformatf("CTRL reads %h right after writing 1", pipe_rdata[1]));
+        poll_status(2, 1'b1, 20, "ENABLED");
+        wait (src_next > tile_first[0] + 100);
+        check_busy();
+        live_check(TILES_IN, 1'b0);
+
+        // Disable in mid-tile: the tile completes and the next one waits
+        wait (src_next > tile_first[1] + 150);
+        ahb_write(CTRL, 32'd0);
+        wait (src_next > tile_last[1]);
+        wait_clk(400);
+        if (src_next != tile_first[2] || tiles_seen != 2)
+          fail($sformatf("a tile started while disabled (%0d tiles, beat %0d)", tiles_seen, src_next));
+        if (record_pointer != 2 * RECORDS_PER_TILE) fail($sformatf("%0d records out after tile 1, expected 170", record_pointer));
+        poll_status(1, 1'b0, 20, "BUSY");
+        poll_status(2, 1'b0, 20, "ENABLED");
+        check_register(TILES_IN, 32'd2, "TILES_IN after two tiles");
+        check_register(RECORDS_OUT, 2 * RECORDS_PER_TILE, "RECORDS_OUT after two tiles");
+        check_register(FRAME_ERRORS, 32'd0, "FRAME_ERRORS after two tiles");
+        check_register(OUTPUT_STALLS, 32'd0, "OUTPUT_STALLS after two tiles");
+        live_check(INPUT_STALLS, 1'b0);
+
+        // Enable again with unmapped bits set, then CLEAR in traffic with output stalls
+        ahb_write(CTRL, 32'hFFFF_FFFD);
+        check_register(CTRL, 32'd1, "CTRL after writing every bit but CLEAR");
+        ready_low_percent = 50;
+        ready_low_max = 6;
+        ready_high_max = 6;
+        ready_mode = READY_RANDOM;
+        wait (src_next > tile_first[3] + 100);
+        clear_start[0] = tiles_seen;
+        clear_start[1] = records_seen;
+        clear_start[2] = input_stalls_seen;
+        clear_start[3] = output_stalls_seen;
+        ahb_write(CTRL, 32'd3);
+        wait_clk(40);
+        clear_end[0] = tiles_seen;
+        clear_end[1] = records_seen;
+        clear_end[2] = input_stalls_seen;
+        clear_end[3] = output_stalls_seen;
+        check_register(CTRL, 32'd1, "CTRL after CLEAR");
+      end
+    join
+    ready_mode = READY_HIGH;
+    record_limit = 4 * RECORDS_PER_TILE;
+    wait_records(4000);
+    wait_clk(200);
+
+    // Counts since the CLEAR, which takes effect a few core cycles after its write
+    wait_hclk(80);
+    for (index = 0; index < 4; index = index + 1) begin
+      address = 12'(TILES_IN + 4 * (index == 0 ? 0 : index == 1 ? 1 : index == 2 ? 3 : 4));
+      ahb_read(address, value);
+      low = count_now(address) - clear_end[index];
+      high = count_now(address) - clear_start[index];
+      if ($isunknown(value) || value < low || value > high)
+        fail($sformatf("%s reads %0d after CLEAR in traffic, expected %0d to %0d", counter_name(address), value, low, high));
+    end
+    check_register(FRAME_ERRORS, 32'd0, "FRAME_ERRORS after CLEAR");
+
+    // CLEAR when idle, then two tiles from zero
+    ahb_write(CTRL, 32'd3);
+    count_clear <= 1'b1;
+    @(posedge clk);
+    count_clear <= 1'b0;
+    wait_hclk(40);
+    check_counters(0, 1'b1, 1'b1);
+    record_limit = 6 * RECORDS_PER_TILE;
+    send_beats(tile_first[4], tile_first[6]);
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    if (tiles_seen != 2 || records_seen != 2 * RECORDS_PER_TILE) fail("the bench's own counts after CLEAR are wrong");
+  endtask
+
+  // Main
+  // The scenario runs in an always block because Verilator executes a non-blocking assignment in an initial block
+  // as a blocking one, which would race with the design's flops at the clock edge.
+  reg main_started = 1'b0;
+
+  always begin : main
+    integer seed;
+    if (main_started) begin
+      @(posedge clk);
+    end else begin
+      main_started = 1'b1;
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_f491 ^ seed;
+      if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 1;
+      new_epoch();
+      case (test_name)
+        "workload": watchdog_cycles = 20000;
+        "backpressure": watchdog_cycles = 30000;
+        "gaps": watchdog_cycles = 20000;
+        "core_reset": watchdog_cycles = 20000;
+        "fabric_reset": watchdog_cycles = 20000;
+        "registers": watchdog_cycles = 25000;
+        "frame_errors": watchdog_cycles = 20000;
+        "flat_after_busy": watchdog_cycles = 10000;
+        "conflicts": watchdog_cycles = 20000;
+        "noise": watchdog_cycles = 12000;
+        default: watchdog_cycles = 100;
+      endcase
+      $display("test %s, core clock period %0.3f ns", test_name, period_ns);
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "gaps": test_gaps();
+        "core_reset": test_core_reset();
+        "fabric_reset": test_fabric_reset();
+        "registers": test_registers();
+        "frame_errors": run_case("frame_errors");
+        "flat_after_busy": run_case("flat_after_busy");
+        "conflicts": run_case("conflicts");
+        "noise": test_noise();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("test %s ends at core cycle %0d", test_name, cycle);
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $finish;
+    end
+  end
+
+endmodule
