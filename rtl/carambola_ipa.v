@@ -29,14 +29,14 @@ module carambola_ipa #(
   output wire         hresp,
 
   input  wire         scan_en,
-  input  wire [39:0]  scan_in,
-  output wire [39:0]  scan_out
+  input  wire [47:0]  scan_in,
+  output wire [47:0]  scan_out
 );
 
   genvar i;
 
   // Chains are stitched after placement
-  assign scan_out = 40'd0;
+  assign scan_out = 48'd0;
 
   // Core reset
   wire rst;

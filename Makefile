@@ -1,0 +1,153 @@
+# carambola_ipa implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); v = d[sys.argv[2]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1) 2>/dev/null)
+DESIGN_TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+
+export THREADS BUILD PLATFORM_DIR DESIGN_TOP RTL_FILES
+
+.PHONY: all synth floorplan place cts route final gds picture views lef liberty netlist spef sdc \
+  check-floorplan signoff-early signoff-full clean FORCE
+all: final views
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb $(BUILD)/place.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/final.png
+
+# Stage inputs
+# A stage runs again only when the checksum of its inputs changes, so a rewritten but identical file
+# upstream stops the rebuild there.
+INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+INPUTS_floorplan = $(BUILD)/synth.v flow/common.tcl flow/floorplan.tcl constraints/func.sdc
+INPUTS_place = $(BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
+INPUTS_cts = $(BUILD)/place.odb flow/common.tcl flow/report.tcl flow/cts.tcl constraints/func.sdc
+INPUTS_route = $(BUILD)/cts.odb flow/common.tcl flow/report.tcl flow/route.tcl constraints/func.sdc
+INPUTS_final = $(BUILD)/route.odb flow/common.tcl flow/report.tcl flow/final.tcl constraints/func.sdc
+
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(BUILD)
+	@test -n "$(DESIGN_TOP)" || { echo "error: no top module in $(DESIGN_JSON)" >&2; exit 1; }
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb
+$(BUILD)/cts.sum: $(BUILD)/place.odb
+$(BUILD)/route.sum: $(BUILD)/cts.odb
+$(BUILD)/final.sum: $(BUILD)/route.odb
+
+# Stages
+define run_stage
+	@start=$$(date +%s); \
+	/usr/bin/time -f %M -o $(BUILD)/$(2).memory $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(2).log >&2; echo "error: $(2) failed, see $(BUILD)/$(2).log" >&2; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, peak memory $$(( $$(tail -n 1 $(BUILD)/$(2).memory) / 1024 )) MB" | tee $(BUILD)/$(2).time
+endef
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(call run_stage,$(YOSYS) -c flow/synth.tcl,synth)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/floorplan.tcl,floorplan)
+
+KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/place.tcl,place)
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd placed=$(BUILD)/place.def -rd lefs="$(KIT_LEFS)" -rd out=$@
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/cts.tcl,cts)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/route.tcl,route)
+
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef: $(BUILD)/final.odb
+
+# Layout and picture
+# The register files have no GDS and stay black boxes in the stream.
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+GDS_ALLOW_EMPTY ?= fake.*
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(call run_stage,klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd routed=$< \
+	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd top=$(DESIGN_TOP) -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd out=$@,gds)
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/image.py
+	klayout -zz -r flow/image.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd out=$@
+
+# Hand-off views
+VIEWS ?= $(BUILD)/views
+export VIEWS
+
+views: lef liberty netlist spef sdc
+lef: $(VIEWS)/$(DESIGN_TOP).lef
+liberty: $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib
+netlist: $(VIEWS)/$(DESIGN_TOP).v
+spef: $(VIEWS)/$(DESIGN_TOP)_ss.spef $(VIEWS)/$(DESIGN_TOP)_ff.spef
+sdc: $(VIEWS)/$(DESIGN_TOP).sdc
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+
+# The timing views come from constraints without the driving cell, which the view would otherwise
+# count into every arc.
+$(VIEWS)/func_undriven.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final_%.spef $(VIEWS)/func_undriven.sdc flow/timing_model.tcl
+	CORNER=$* $(OPENROAD) -no_init -exit -threads $(THREADS) flow/timing_model.tcl > $(VIEWS)/timing_model_$*.log 2>&1
+
+$(VIEWS)/$(DESIGN_TOP).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD)/final_%.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_TOP).sdc: $(BUILD)/final.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Checks
+check-floorplan:
+	CHECK_DB=$(BUILD)/place.odb CHECK_SYNTH_REPORT=$(BUILD)/synth_stat.rpt \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+signoff-full:
+	signoff run signoff/carambola_ipa.toml --out build/signoff-full
+
+signoff-early:
+	signoff run signoff/carambola_ipa.toml --early $(BUILD)/place.odb --out build/signoff-early
+
+# Checks on every landing
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,232 @@
+# Clock tree: register trees, register file clock taps, timing repair at both corners and legalization
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+read_db $build/place.odb
+read_sdc constraints/func.sdc
+design_settings {L R SL}
+set block [ord::get_db_block]
+
+# Clock wires
+# The tree is estimated as routed on M5 (19 ohm/um) rather than with the kit's mean of 51 ohm/um,
+# which would overstate insertion delay and make the builder stack buffers.
+set_wire_rc -clock -layer M5
+
+# Register file clock pins
+# The builder would put the ten register files on a macro tree of their own, clocked well ahead of
+# their flops. Their clock pins come off the tree here and are tapped onto the register tree below.
+set register_files {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend register_files $inst
+  }
+}
+set clock_net [[$block findBTerm clk] getNet]
+foreach inst $register_files {
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] disconnect
+  }
+}
+puts "CTS: [llength $register_files] register files taken off [$clock_net getName]"
+
+# Register trees
+# BUFx12 buffers throughout keep the leaf slew well under the kit's 60 ps clock limit, and the root
+# nets get the double-spacing rule.
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list [list $clock_buffer] \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -apply_ndr root_only \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_figures "CTS tree"
+
+# Register file clock taps
+# Each facing pair of register files gets one buffer in its channel, fed from the ungated clk tree net
+# that brings its clock pins closest to 40 ps ahead of the mean arrival at the flops that drive them.
+# Nets are tried in order of a predicted arrival and the first within 5 ps is kept, else the best.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [get_property [get_cells [$inst getName]] is_buffer]} {
+      lappend found {*}[tree_nets [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [$iterm getName /]]
+    }
+  }
+  return [get_ports [$net getName]]
+}
+
+proc driver_mean_arrival {inst} {
+  set sinks [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set total 0.0
+  set count 0
+  foreach cell [all_fanin -to $sinks -startpoints_only -only_cells -flat] {
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+      continue
+    }
+    set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set total [expr {$total + [get_property $clock_pins arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc macro_clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/rclk] arrival_max_rise]
+}
+
+set macro_lead 40.0
+set tap_buffer BUFx6f_ASAP7_75t_L
+set tap_delay 25.0
+set wire_delay_per_um 0.25
+set candidates {}
+foreach net [tree_nets $clock_net] {
+  set driver [net_driver $net]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [$iterm getAvgXY]
+  }
+  lappend candidates [list $net [get_property $driver arrival_max_rise] $points]
+}
+puts "CTS: [llength $candidates] ungated clk tree nets to tap from"
+
+set pairs {}
+foreach inst $register_files {
+  set box [$inst getBBox]
+  set key [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  dict lappend pairs [expr {round($key / 20000.0)}] $inst
+}
+
+set tap_index 0
+dict for {key members} $pairs {
+  set target 0.0
+  set pin_x 0
+  set pin_y 0
+  foreach inst $members {
+    set target [expr {$target + [driver_mean_arrival $inst] - $macro_lead}]
+    foreach pin {rclk wclk} {
+      lassign [[$inst findITerm $pin] getAvgXY] ok x y
+      incr pin_x $x
+      incr pin_y $y
+    }
+  }
+  set target [expr {$target / [llength $members]}]
+  set pin_count [expr {2 * [llength $members]}]
+  set location [list [expr {$pin_x / $pin_count}] [expr {$pin_y / $pin_count}]]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] register_file_clock_tap_$tap_index]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block register_file_clock_$tap_index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  foreach inst $members {
+    foreach pin {rclk wclk} {
+      [$inst findITerm $pin] connect $tap_net
+    }
+  }
+
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival points
+    set distance 1e9
+    foreach point $points {
+      lassign $point ok x y
+      set d [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+      set distance [expr {min($distance, $d)}]
+    }
+    set distance [expr {$distance / 1000.0}]
+    set predicted [expr {$arrival + $tap_delay + $wire_delay_per_um * $distance}]
+    lappend ranked [list [expr {abs($predicted - $target)}] [$net getName]]
+  }
+  set best_error 1e9
+  set best_net ""
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
+    set net [$block findNet [lindex $item 1]]
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {[macro_clock_arrival [lindex $members 0]] - $target}]
+    puts [format "CTS: tap %d from %s, arrival error %.1f ps" $tap_index [$net getName] $error]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_net $net
+    }
+    if {abs($error) < 5.0} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best_net
+  puts [format "CTS: tap %d for %s fed from %s, %.1f ps from its target" $tap_index \
+    [join [lmap inst $members {$inst getName}] ", "] [$best_net getName] $best_error]
+  incr tap_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Register file offsets
+foreach inst $register_files {
+  set drivers [driver_mean_arrival $inst]
+  set arrival [macro_clock_arrival $inst]
+  puts [format "CTS: %s clock at %.1f ps, its drivers at %.1f ps, lead %.1f ps" [$inst getName] $arrival \
+    $drivers [expr {$drivers - $arrival}]]
+}
+
+# Constraints on the built tree
+# The port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_corners "CTS before repair"
+
+# Scan enable left free
+# Shift paths (QN to SI) then get hold repair as well. scan_en itself is a constant in both signed-off
+# modes, so its own paths are left out here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Timing repair at both corners
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Figures
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_corners "CTS after repair"
+report_clock_figures "CTS final"
+foreach inst $register_files {
+  set drivers [driver_mean_arrival $inst]
+  set arrival [macro_clock_arrival $inst]
+  puts [format "CTS: %s lead %.1f ps" [$inst getName] [expr {$drivers - $arrival}]]
+}
+sta::redirect_file_begin $build/cts_timing.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+report_design_area
+
+write_db $build/cts.odb

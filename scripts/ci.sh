@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Checks run on every landing; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+python=${PYTHON:-python3}
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAILED"
+  fi
+}
+
+# The check must see a bad floorplan
+floorplan_fault() {
+  openroad -no_init -exit scripts/floorplan_fault.tcl > build/flow/floorplan_fault.log 2>&1 || return 1
+  if CHECK_DB=build/flow/bad_place.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/flow/bad_check.log 2>&1; then
+    echo "the floorplan check passed a bad floorplan"
+    return 1
+  fi
+  grep -c '^FAIL' build/flow/bad_check.log
+}
+
+mkdir -p build
+step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
+step function signoff run signoff/carambola_ipa.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step place make place
+step floorplan make check-floorplan
+step floorplan_fault floorplan_fault
+step early signoff run signoff/carambola_ipa.toml --early build/flow/place.odb --out build/signoff-early
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
