@@ -145,6 +145,10 @@ signoff-full:
 signoff-early:
 	signoff run signoff/carambola_ipa.toml --early $(BUILD)/place.odb --out build/signoff-early
 
+# Committed picture of the placed layout (runs/place.png)
+runs/place.png: $(BUILD)/place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd placed=$(BUILD)/place.def -rd lefs="$(KIT_LEFS)" -rd out=$@ -rd width=800 -rd height=500
+
 # Checks on every landing
 ci:
 	scripts/ci.sh

@@ -212,3 +212,21 @@ Architecture changes
      - The stop is computed from the next occupancy, so that push is the last
        one, and the held stages keep every segment in flight.
      - ``conflicts`` with the queue overflow assertion, ``workload`` rate
+   * - 6
+     - 48 scan chains in place of 40. Trial synthesis gave 17,673 flops on
+       ``clk``, so 39 core chains would hold 453 to 455 flops each, above the
+       limit of 400.
+     - serious
+     - The scan ports grow to 48 chains. The 47 core chains hold 371 to 379
+       flops and chain 47 the 243 ``hclk`` flops.
+     - floorplan and scan check in CI (``chain_lengths``), scan shift
+       simulation
+   * - 7
+     - Drain urgency for block row 7. The next tile's block row 0 is open
+       while row 7 drains, so without urgency row 7's drain loses every cycle
+       to updates in banks loaded with two or three words a segment, and the
+       tile end reaches 227 cycles.
+     - serious
+     - The drain of block row 7 is always urgent, so the updates of the next
+       tile wait instead.
+     - ``conflicts`` tile-end assertion (171 cycles)

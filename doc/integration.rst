@@ -3,8 +3,9 @@ Carambola-IPA integration notes
 ===============================
 
 Carambola-IPA is one flat hard macro, ``carambola_ipa``, with its ten SRAM
-macros inside. The first estimate of its core is 186.5 x 116.6 um, and the
-outline is fixed at RTL freeze. Tiles enter on the north edge, candidate
+macros inside. Its die is 220.320 x 137.700 um and its core
+216.000 x 133.380 um, from trial synthesis, and the outline is fixed at RTL
+freeze. Tiles enter on the north edge, candidate
 records leave on the east edge, and the register bus, clocks and resets come in
 on the south edge. The ports and registers are specified in Carambola-IPA
 ports and registers, and the function in the Carambola-IPA specification.
@@ -73,7 +74,7 @@ Pins and budgets
    * - ``scan_*``
      - west
      - M4
-     - ``clk``, bit 39 ``hclk``
+     - ``clk``, bit 47 ``hclk``
      - 1.0 ns
 
 A budget is the share of the period that the parent may use outside the block,
@@ -119,8 +120,8 @@ source may offer the first tile before step 3 and it simply waits.
 Scan
 ====
 
-Full scan has 40 chains of at most 400 flops each. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 38 are on ``clk`` and chain 39
+Full scan has 48 chains of at most 400 flops each. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 46 are on ``clk`` and chain 47
 holds the ``hclk`` domain, so no chain mixes clocks. ``scan_en`` high selects
 shift, opens every clock gate and keeps the SRAM macros from reading or
 writing. Shift runs at 100 MHz on both clocks. In functional operation the

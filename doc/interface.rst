@@ -191,15 +191,15 @@ a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load on every port.
      - 0 in ``func``
    * - ``scan_in``
      - in
-     - 40
-     - ``clk``, bit 39 ``hclk``
+     - 48
+     - ``clk``, bit 47 ``hclk``
      - west
      - 1.0 ns
      - chain inputs
    * - ``scan_out``
      - out
-     - 40
-     - ``clk``, bit 39 ``hclk``
+     - 48
+     - ``clk``, bit 47 ``hclk``
      - west
      - 1.0 ns
      - chain outputs

@@ -10,7 +10,7 @@ each of the 85 blocks it emits one record with the three heaviest modes and
 their weights, so that the encoder cores evaluate only those candidates.
 
 The block is hardened flat as one macro, ``carambola_ipa``, on ASAP7 at
-1.0 GHz. It has about 50,000 cells and ten SRAM macros. The top has one sizing
+1.0 GHz. It has about 75,000 cells after synthesis and ten SRAM macros. The top has one sizing
 parameter, ``LANES``, the number of pixel lanes. Its default of 8 is the only
 value built, every unit is written for 8 lanes, and no bench or flow overrides
 it. Everything below is for 8 lanes.
@@ -662,11 +662,16 @@ Outline
 
 The outline is a rectangle of 1.6:1, width to height, at 48% starting
 utilization, where utilization is the standard-cell area entering placement
-plus the macro area, over the core area. The first estimate is 8,000 um2 of
-cells. The macros take 8 x 8.36 x 28.0 + 2 x 8.36 x 33.6 = 1,872.6 + 561.8 =
-2,434.4 um2. The core is then (8,000 + 2,434.4) / 0.48 = 21,738 um2, which is
-about 186.5 um wide and 116.6 um high. Trial synthesis sets the real cell area,
-and the outline is fixed at RTL freeze, which has not been declared yet.
+plus the macro area, over the core area. The macros take
+8 x 8.36 x 28.0 + 2 x 8.36 x 33.6 = 1,872.6 + 561.8 = 2,434.4 um2. The plan's
+first estimate of 8,000 um2 of cells gave a core of about 186.5 x 116.6 um.
+Trial synthesis gave 11,393 um2 of cells, so the core must hold
+(11,393 + 2,434) / 0.48 = 28,810 um2. At 1.6:1 that is a core of
+216.000 x 133.380 um (494 rows of 0.27 um), inside a die of
+220.320 x 137.700 um. The 2.16 um margin is the first one at which the core
+edge falls on a row boundary and on the M4 track pitch, so the macros stay on
+their tracks when they are flush with the core edge. The outline is fixed at
+RTL freeze, which has not been declared yet.
 
 Macros
 ------
@@ -687,12 +692,13 @@ beside the ``cand_*`` pins. The AHB-Lite slave takes the west end of the south
 band.
 
 A facing pair is 8.36 + 14 + 8.36 = 30.72 um wide, so the ten macros and their
-channels need 5 x 30.72 = 153.6 um. With a 14 um gap between the last bank pair
-and the merge pair, the bank pairs run from x = 18.9 um to 141.8 um, and the AHB
-region gets the first 18.9 um. Any gap between two macros, or between a macro
-and the core edge, is either zero or at least 14 um, because a narrower row gets
-no tap cells. Only N and FN are used, because the macro pins and supply stripes
-are on horizontal M4.
+channels need 5 x 30.72 = 153.6 um of the 216 um core. The remaining 62.4 um is
+split evenly, so the AHB region at the west end gets 31.2 um and the gap before
+the merge pair 31.2 um. Any gap between two macros, or between a macro and the
+core edge, is either zero or at least 14 um, because a narrower row gets no tap
+cells. Every macro has a 2 um keep-out, which leaves 10 um of rows in each
+channel. Only N and FN are used, because the macro pins and supply stripes are
+on horizontal M4.
 
 ::
 
@@ -796,11 +802,13 @@ of cells, against the limit of 32%.
 Test
 ====
 
-Full scan uses 40 chains of at most 400 flops. The plan of about 11,000 flops
-gives about 280 a chain, which leaves room for growth in closure. Chain 39 holds
-the ``hclk`` domain and chains 0 to 38 the ``clk`` domain, so no chain mixes
-clocks. Scan ports are declared in the RTL with ``scan_out`` tied low, so the
-RTL, the LEF and the netlist agree. The flow swaps the flops and stitches the
+Full scan uses 48 chains of at most 400 flops. The plan counted on about
+11,000 flops and 40 chains, but trial synthesis gave 17,916 flops (17,673 on
+``clk`` and 243 on ``hclk``), which 39 core chains cannot hold. With 47 core
+chains of 371 to 379 flops there is about 5% left for growth in closure.
+Chain 47 holds the ``hclk`` domain and chains 0 to 46 the ``clk`` domain, so no
+chain mixes clocks. Scan ports are declared in the RTL with ``scan_out`` tied
+low, so the RTL, the LEF and the netlist agree. The flow swaps the flops and stitches the
 chains by location after global placement. No chain ends on the first stage of
 a synchronizer. The macro wrappers hold ``ren`` and ``wen`` low while
 ``scan_en`` is high, so chain contents never reach an array.

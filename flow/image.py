@@ -1,4 +1,4 @@
-# Picture of a placed DEF: klayout -zz -r flow/image.py -rd placed=FILE -rd lefs="FILE ..." -rd out=FILE.png
+# Picture of a placed DEF: klayout -zz -r flow/image.py -rd placed=FILE -rd lefs="FILE ..." -rd out=FILE.png [-rd width=N -rd height=N]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -56,4 +56,4 @@ view.set_config("text-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 view.set_config("ghost-cells-visible", "false")
 view.zoom_fit()
-view.save_image(out, 1600, 1000)
+view.save_image(out, int(globals().get("width", 1600)), int(globals().get("height", 1000)))

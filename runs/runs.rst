@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, newest last, with a record of
+its own. Slack is at the SS corner in ``func`` with scan flops, clock gates,
+5% derates and the setup uncertainty in. Before clock tree synthesis the clock
+is ideal and wires are estimated from placement, so those figures are
+estimates. The macro Liberty has a typical view only, so every figure that
+includes a macro path is an estimate too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `Bench rate and tile end <01_bench_rate.rst>`_
+     - bca6f37
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Trial placement, 40 chains <02_trial_placement.rst>`_
+     - before 46c4d58
+     - placement
+     - +9.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,959
+   * - `Placement, 48 chains <02_trial_placement.rst>`_
+     - 46c4d58
+     - placement
+     - +17.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,959

@@ -1,0 +1,98 @@
+# Carambola-IPA
+
+Carambola-IPA is the gradient-histogram intra direction pre-analyzer of a video
+transcoder. It takes 64x64 luma tiles with their one-sample border on an
+AXI4-Stream input, computes Sobel gradients for eight samples a cycle, bins
+each gradient to one of the 65 angular intra modes, and builds a histogram for
+every 8x8, 16x16, 32x32 and 64x64 block in eight histogram banks and two merge
+memories. For each of a tile's 85 blocks it emits the three heaviest modes on a
+valid/ready stream. An AHB-Lite slave on its own clock holds enable, status
+and counters. The block is one flat hard macro, `carambola_ipa`, on ASAP7 at
+1.0 GHz, with ten fakeregfile macros.
+
+![Placed layout](runs/place.png)
+
+The picture shows the placed design (commit 46c4d58): the eight bank macros in
+four facing pairs along the south edge, the merge pair in the south-east
+corner, the tile input pins on the north edge and the candidate pins on the
+east edge.
+
+## Targets and results
+
+Figures come from commit 46c4d58 unless the table says otherwise. Slack is at
+the SS corner in `func` after placement, with estimated wires and an ideal
+clock, and rests on the typical-only macro model, so it is an estimate.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Throughput, workload | at most 4,800 / lanes = 600 cycles a tile | 585 cycles a tile | bench `workload` |
+| Tile-end latency | at most 192 cycles | 165 (workload), 171 worst (`conflicts`) | bench, every run with `cand_ready` high |
+| Pixel lanes | 4 to 8 | 8 | bench `workload` |
+| Records | bit-exact against the reference model | all runs bit-exact | `signoff run --only lock,design,bench` |
+| Size | about 50,000 placed cells (limit 100,000 logic cells) | 75,599 synthesized, 78,293 placed | [placement](runs/02_trial_placement.rst) |
+| Outline | 1.6:1 at 48% starting utilization | die 220.320 x 137.700 um, core 216.000 x 133.380 um, 48.00% | [placement](runs/02_trial_placement.rst) |
+| Core clock | 1.0 GHz at SS, 5% OCV | WNS +17.6 ps, TNS 0 (placement, estimate) | [placement](runs/02_trial_placement.rst) |
+| Scan | chains of at most 400 flops | 48 chains, 243 to 379 flops | [placement](runs/02_trial_placement.rst) |
+| Routing layers | signals M1 to M7, grid on M8 and M9 | global route 0 overflow, M7 0.3% used | [placement](runs/02_trial_placement.rst) |
+| SLVT share | at most 32% of cells | 0% (LVT only so far) | synthesis |
+| Static IR drop | at most 3% per rail | not measured yet | |
+| Hold at SS and FF | met | not measured yet (no clock tree yet) | |
+| Sign-off | SIGNOFF PASS | not run as a whole | |
+
+## Status
+
+Closed: the specification and reference model, the full RTL of every unit, the
+self-checking testbench (ten runs, all passing, coverage and mutant bars met),
+the constraints for `func` and `shift`, and the flow from synthesis through
+floorplan, power grid, scan insertion and detailed placement, with the
+floorplan and scan targets held by a check in CI.
+
+Open: clock tree synthesis, routing, the GDS and the hand-off views, the full
+`signoff run` in every mode and corner, and the project's own post-layout
+checks (scan shift simulation, four-state reset simulation, skew and insertion
+delay, SLVT and clock-gated shares). The design is not signed off. RTL freeze
+has not been declared, so the outline above can still move with the netlist.
+Six mutants of the last draw survive (two in the counters, one each in the
+drain's tile-end flag, the fabric-side copy skip, the drain urgency input and a
+binning lane's reset value) and need better tests. The cell count is 50% above
+the plan's first estimate, mostly in the crossbar queues, the merge buffering
+and the selection trackers.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off
+command), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and
+Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
+`$FLOW_HOME/platforms/asap7`.
+
+## Use
+
+The test command, run by CI on every landing:
+
+    make ci
+
+It runs the model's tests, `signoff run signoff/carambola_ipa.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan
+and scan check (and the same check on a deliberately bad floorplan, which must
+fail), and `signoff run --early` on the placed database.
+
+Other targets: `make synth`, `make floorplan`, `make place` (each stage saves
+its database in `build/flow/` and runs again only when the content of its
+inputs changes), `make check-floorplan`, `make signoff-early`, and
+`tb/run_bench.sh [test]` for quick bench runs. `python3 model/gen_cases.py`
+writes the test cases in `tests/cases/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/` | top-level testbench, macro and clock-gate simulation models |
+| `model/` | Python reference model and test case generator |
+| `tests/` | model tests, `tests/cases/` generated test inputs |
+| `constraints/` | SDC for `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | CI script, floorplan and scan check |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records and the layout picture |
