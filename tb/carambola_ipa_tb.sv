@@ -19,6 +19,10 @@ module carambola_ipa_tb;
   localparam integer HISTORY = 2048;
   localparam integer PIPE = 16;
 
+  // Counts that one CLEAR may lose after its write: the core sees the request within four core cycles, and the
+  // event that the counter registers at the clearing edge is lost with it
+  localparam integer CLEAR_LOSS = 5;
+
   // A counter read returns a snapshot at most this many core cycles old
   localparam integer SNAPSHOT_AGE = 150;
 
@@ -85,8 +89,8 @@ module carambola_ipa_tb;
   wire hreadyout;
   wire hresp;
   reg scan_en = 1'b0;
-  reg [39:0] scan_in = 40'd0;
-  wire [39:0] scan_out;
+  reg [47:0] scan_in = 48'd0;
+  wire [47:0] scan_out;
 
   // Another slave's wait state, seen by this slave as hready low
   reg other_wait = 1'b0;
@@ -331,7 +335,7 @@ module carambola_ipa_tb;
           fail($sformatf("cand_data changed while cand_ready was low: %h to %h", output_held_data, cand_data));
       end
     end
-    if (cycle >= 4 && scan_out !== 40'd0) fail($sformatf("scan_out reads %h, not 0", scan_out));
+    if (cycle >= 4 && scan_out !== 48'd0) fail($sformatf("scan_out reads %h, not 0", scan_out));
     output_held <= cand_valid === 1'b1 && cand_ready === 1'b0;
     output_held_data <= cand_data;
 
@@ -975,6 +979,14 @@ module carambola_ipa_tb;
     report_tile_end();
   endtask
 
+  // A counter read in the third address phase after a fabric reset still sees the cleared shadow. The first
+  // handshake after the reset copies nothing, and the next needs a request from after the reset to reach the
+  // core and its acknowledge to come back, each through a two-flop synchronizer.
+  task automatic check_fresh_shadow(input [31:0] value, input string which);
+    if (value !== 32'd0)
+      fail($sformatf("INPUT_STALLS reads %0d in the third address phase after %s, expected 0", value, which));
+  endtask
+
   // Fabric reset alone, in AHB traffic with the core busy
   task automatic test_fabric_reset;
     integer start;
@@ -1011,13 +1023,15 @@ module carambola_ipa_tb;
           fail($sformatf("a tile started in fabric reset (%0d tiles, beat %0d)", tiles_seen, src_next));
         $display("tile 2 complete at core cycle %0d, tile 3 still waiting at core cycle %0d", start, cycle);
 
-        // Write and read back CTRL from the first cycle after the release
+        // Write and read back CTRL from the first cycle after the release, then a counter that grew in the reset
         @(posedge hclk);
         hresetn <= 1'b1;
         pipe_set(0, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
         pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
-        ahb_run(2);
+        pipe_set(2, 1'b0, INPUT_STALLS, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(3);
         if (pipe_rdata[1] !== 32'd1) fail($sformatf("CTRL reads %h after the first write out of fabric reset", pipe_rdata[1]));
+        check_fresh_shadow(pipe_rdata[2], "the long fabric reset");
         $display("fabric reset released, CTRL written and read back from the first cycle, core cycle %0d", cycle);
 
         // Shadows read 0 until their first snapshot, then follow the core
@@ -1044,8 +1058,10 @@ module carambola_ipa_tb;
         hresetn <= 1'b1;
         pipe_set(0, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
         pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
-        ahb_run(2);
+        pipe_set(2, 1'b0, INPUT_STALLS, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(3);
         if (pipe_rdata[1] !== 32'd1) fail($sformatf("CTRL reads %h after the second fabric reset", pipe_rdata[1]));
+        check_fresh_shadow(pipe_rdata[2], "the short fabric reset");
         wait_hclk(60);
         live_check(RECORDS_OUT, 1'b0);
       end
@@ -1054,6 +1070,44 @@ module carambola_ipa_tb;
     wait_clk(200);
     check_counters(0, 1'b1, 1'b0);
     report_tile_end();
+  endtask
+
+  // CLEAR while INPUT_STALLS counts every cycle. A beat without tuser waits while disabled, CLEAR is written,
+  // and ENABLE later takes the beat. The counter must hold every stall after the clear but the few that the
+  // request loses on its way through the synchronizer.
+  task automatic check_single_clear;
+    reg [31:0] value;
+    integer stalls_at_clear;
+    integer stalls;
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= random_word();
+    s_axis_tuser <= 1'b0;
+    s_axis_tlast <= 1'b0;
+    wait_clk(100);
+    ahb_write(CTRL, 32'd2);
+    stalls_at_clear = input_stalls_seen;
+    wait_clk(80);
+    ahb_write(CTRL, 32'd1);
+    @(posedge clk);
+    while (s_axis_tready !== 1'b1) @(posedge clk);
+    s_axis_tvalid <= 1'b0;
+    wait_clk(2);
+    stalls = input_stalls_seen - stalls_at_clear;
+    wait_hclk(40);
+    ahb_read(INPUT_STALLS, value);
+    $display("CLEAR in stalls: INPUT_STALLS %0d, %0d stall cycles after the write", value, stalls);
+    if ($isunknown(value) || value > stalls || value + CLEAR_LOSS < stalls)
+      fail($sformatf("INPUT_STALLS reads %0d after one CLEAR, expected %0d to %0d", value, stalls - CLEAR_LOSS, stalls));
+
+    // Disable again and start the bench's counts from an idle CLEAR
+    ahb_write(CTRL, 32'd0);
+    poll_status(2, 1'b0, 20, "ENABLED");
+    ahb_write(CTRL, 32'd2);
+    count_clear <= 1'b1;
+    @(posedge clk);
+    count_clear <= 1'b0;
+    wait_hclk(40);
+    check_counters(0, 1'b0, 1'b1);
   endtask
 
   // Every register, every error kind, CLEAR in traffic and when idle
@@ -1075,6 +1129,7 @@ module carambola_ipa_tb;
     ahb_write(CTRL, 32'hFFFF_FFFE);
     check_register(CTRL, 32'd0, "CTRL after writing every bit but ENABLE");
     check_register(STATUS, 32'd0, "STATUS disabled");
+    check_single_clear();
 
     fork
       send_beats(0, tile_first[4]);
