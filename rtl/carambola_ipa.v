@@ -1,6 +1,6 @@
 // Carambola-IPA top level
 module carambola_ipa #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -67,10 +67,10 @@ module carambola_ipa #(
   wire         stall;
   wire         gb_valid;
   wire [6:0]   gb_row;
-  wire [2:0]   gb_step;
-  wire [99:0]  gb_samples;
+  wire [10*LANES+19:0] gb_samples;
   wire         gb_tag_last;
   wire         gb_tag_parity;
+  wire [2:0]   gb_tag_col;
   wire [1:0]   set_release;
   wire         hold_for_set;
   wire         hold_parity;
@@ -85,7 +85,9 @@ module carambola_ipa #(
   wire         input_stall;
   wire         bank_stall;
 
-  ipa_stream_in u_stream_in (
+  ipa_stream_in #(
+    .LANES (LANES)
+  ) u_stream_in (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
@@ -98,10 +100,10 @@ module carambola_ipa #(
     .stall         (stall),
     .gb_valid      (gb_valid),
     .gb_row        (gb_row),
-    .gb_step       (gb_step),
     .gb_samples    (gb_samples),
     .gb_tag_last   (gb_tag_last),
     .gb_tag_parity (gb_tag_parity),
+    .gb_tag_col    (gb_tag_col),
     .set_release   (set_release),
     .hold_for_set  (hold_for_set),
     .hold_parity   (hold_parity),
@@ -119,23 +121,25 @@ module carambola_ipa #(
 
   // Sobel
   wire         sob_valid;
-  wire [103:0] sob_gx;
-  wire [103:0] sob_gy;
+  wire [13*LANES-1:0] sob_gx;
+  wire [13*LANES-1:0] sob_gy;
   wire         sob_tag_last;
   wire         sob_tag_parity;
   wire [2:0]   sob_tag_col;
 
-  ipa_sobel u_sobel (
+  ipa_sobel #(
+    .LANES (LANES)
+  ) u_sobel (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .stall          (stall),
     .gb_valid       (gb_valid),
     .gb_row         (gb_row),
-    .gb_step        (gb_step),
     .gb_samples     (gb_samples),
     .gb_tag_last    (gb_tag_last),
     .gb_tag_parity  (gb_tag_parity),
+    .gb_tag_col     (gb_tag_col),
     .sob_valid      (sob_valid),
     .sob_gx         (sob_gx),
     .sob_gy         (sob_gy),
@@ -177,7 +181,9 @@ module carambola_ipa #(
   wire [10:0]  q_incr2;
   wire [7:0]   q_pop;
 
-  ipa_xbar u_xbar (
+  ipa_xbar #(
+    .LANES (LANES)
+  ) u_xbar (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),

@@ -1,25 +1,30 @@
-// Sobel gradients for eight lanes. The window keeps input rows r-2 and r-1 of the tile in flops, written in
-// groups of eight columns as the gearbox steps along row r. Stage 1 forms the column sums and differences of
-// the ten columns a step covers, and stage 2 combines them into Gx and Gy. Rows 0 and 1 of a tile only load
-// the window.
-module ipa_sobel (
+// Sobel gradients for LANES lanes. The window keeps input rows r-2 and r-1 of the tile in flops, written in
+// groups of LANES columns as the gearbox steps along row r. Stage 1 forms the column sums and differences of
+// the LANES + 2 columns a step covers, and stage 2 combines them into Gx and Gy. Rows 0 and 1 of a tile only
+// load the window.
+module ipa_sobel #(
+  parameter LANES = 8
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
   input  wire         stall,
   input  wire         gb_valid,
   input  wire [6:0]   gb_row,
-  input  wire [2:0]   gb_step,
-  input  wire [99:0]  gb_samples,
+  input  wire [10*LANES+19:0] gb_samples,
   input  wire         gb_tag_last,
   input  wire         gb_tag_parity,
+  input  wire [2:0]   gb_tag_col,
   output reg          sob_valid,
-  output reg  [103:0] sob_gx,
-  output reg  [103:0] sob_gy,
+  output reg  [13*LANES-1:0] sob_gx,
+  output reg  [13*LANES-1:0] sob_gy,
   output reg          sob_tag_last,
   output reg          sob_tag_parity,
   output reg  [2:0]   sob_tag_col
 );
+
+  localparam STEPS   = 64 / LANES;
+  localparam COLUMNS = LANES + 2;
 
   genvar g;
   genvar j;
@@ -27,9 +32,9 @@ module ipa_sobel (
   wire step_take = gb_valid & ~stall;
   wire segment_take = step_take & (gb_row >= 7'd2);
 
-  // Steps arrive in order 0 to 7 in every row, so a one-hot copy of the step position, advanced with each
-  // step taken, selects the window columns from flops instead of through a decoder of gb_step.
-  reg  [7:0]   step_select;
+  // Steps arrive in order in every row, so a one-hot copy of the step position, advanced with each step
+  // taken, selects the window columns from flops instead of through a decoder of a step number.
+  reg  [STEPS-1:0] step_select;
   wire         select_clk;
 
   ipa_clock_gate u_gate_select (
@@ -41,9 +46,9 @@ module ipa_sobel (
 
   always @(posedge select_clk) begin
     if (rst) begin
-      step_select <= 8'd1;
+      step_select <= {{(STEPS-1){1'b0}}, 1'b1};
     end else begin
-      step_select <= {step_select[6:0], step_select[7]};
+      step_select <= {step_select[STEPS-2:0], step_select[STEPS-1]};
     end
   end
 
@@ -51,11 +56,11 @@ module ipa_sobel (
   wire [659:0] row_older;
   wire [659:0] row_newer;
 
-  // Window groups: step s moves columns 8s to 8s+7 on, and step 7 also columns 64 and 65
+  // Window groups: step s moves its LANES columns on, and the last step also columns 64 and 65
   generate
-    for (g = 0; g < 8; g = g + 1) begin : g_window
-      localparam LOW   = 80 * g;
-      localparam WIDTH = (g == 7) ? 100 : 80;
+    for (g = 0; g < STEPS; g = g + 1) begin : g_window
+      localparam LOW   = 10 * LANES * g;
+      localparam WIDTH = (g == STEPS - 1) ? 10 * COLUMNS : 10 * LANES;
 
       wire             group_clk;
       reg  [WIDTH-1:0] older;
@@ -78,25 +83,25 @@ module ipa_sobel (
     end
   endgenerate
 
-  // Columns 8s to 8s+9 of both window rows
-  reg  [99:0]  older_step;
-  reg  [99:0]  newer_step;
+  // Columns of the step in both window rows
+  reg  [10*COLUMNS-1:0] older_step;
+  reg  [10*COLUMNS-1:0] newer_step;
 
   always @(*) begin : window_read
     integer s;
-    older_step = 100'd0;
-    newer_step = 100'd0;
-    for (s = 0; s < 8; s = s + 1) begin
-      older_step = older_step | (row_older[80 * s +: 100] & {100{step_select[s]}});
-      newer_step = newer_step | (row_newer[80 * s +: 100] & {100{step_select[s]}});
+    older_step = {(10*COLUMNS){1'b0}};
+    newer_step = {(10*COLUMNS){1'b0}};
+    for (s = 0; s < STEPS; s = s + 1) begin
+      older_step = older_step | (row_older[10 * LANES * s +: 10 * COLUMNS] & {(10*COLUMNS){step_select[s]}});
+      newer_step = newer_step | (row_newer[10 * LANES * s +: 10 * COLUMNS] & {(10*COLUMNS){step_select[s]}});
     end
   end
 
-  wire [119:0] column_sum;
-  wire [109:0] column_diff;
+  wire [12*COLUMNS-1:0] column_sum;
+  wire [11*COLUMNS-1:0] column_diff;
 
   generate
-    for (j = 0; j < 10; j = j + 1) begin : g_column
+    for (j = 0; j < COLUMNS; j = j + 1) begin : g_column
       wire [9:0] top    = older_step[10 * j +: 10];
       wire [9:0] middle = newer_step[10 * j +: 10];
       wire [9:0] bottom = gb_samples[10 * j +: 10];
@@ -111,8 +116,8 @@ module ipa_sobel (
   wire valid_clk;
 
   reg          stage1_valid;
-  reg  [119:0] stage1_sum;
-  reg  [109:0] stage1_diff;
+  reg  [12*COLUMNS-1:0] stage1_sum;
+  reg  [11*COLUMNS-1:0] stage1_diff;
   reg          stage1_last;
   reg          stage1_parity;
   reg  [2:0]   stage1_col;
@@ -129,15 +134,15 @@ module ipa_sobel (
     stage1_diff   <= column_diff;
     stage1_last   <= gb_tag_last;
     stage1_parity <= gb_tag_parity;
-    stage1_col    <= gb_step;
+    stage1_col    <= gb_tag_col;
   end
 
   // Stage 2: gradients
-  wire [103:0] gradient_x;
-  wire [103:0] gradient_y;
+  wire [13*LANES-1:0] gradient_x;
+  wire [13*LANES-1:0] gradient_y;
 
   generate
-    for (j = 0; j < 8; j = j + 1) begin : g_lane
+    for (j = 0; j < LANES; j = j + 1) begin : g_lane
       wire [12:0] sum_left   = {1'd0, stage1_sum[12 * j +: 12]};
       wire [12:0] sum_right  = {1'd0, stage1_sum[12 * (j + 2) +: 12]};
       wire [10:0] diff_left  = stage1_diff[11 * j +: 11];

@@ -1,8 +1,11 @@
 // Tile input and segment issue. Beats land in a two-entry buffer, and the framer at its head turns them into
 // exactly 363 beats a tile: it starts a tile on tuser, pads a short tile with zero beats and drops beats that
-// belong to no tile. The gearbox holds two beats and issues one step a cycle, ten samples of one row at an
-// even offset, and the issue register presents the step to the Sobel stage until stall lets it go.
-module ipa_stream_in (
+// belong to no tile. The gearbox holds two beats and issues one step a cycle, LANES + 2 samples of one row at
+// an even offset, and the issue register presents the step to the Sobel stage until stall lets it go. A row
+// takes 64 / LANES steps.
+module ipa_stream_in #(
+  parameter LANES = 8
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
@@ -21,10 +24,10 @@ module ipa_stream_in (
   input  wire         stall,
   output reg          gb_valid,
   output reg  [6:0]   gb_row,
-  output reg  [2:0]   gb_step,
-  output reg  [99:0]  gb_samples,
+  output reg  [10*LANES+19:0] gb_samples,
   output reg          gb_tag_last,
   output reg          gb_tag_parity,
+  output reg  [2:0]   gb_tag_col,
 
   // Histogram sets
   input  wire [1:0]   set_release,
@@ -45,6 +48,11 @@ module ipa_stream_in (
   output reg          input_stall,
   output reg          bank_stall
 );
+
+  // LANES is 4 or 8
+  localparam         STEP_BITS  = (LANES >= 8) ? 3 : 4;
+  localparam integer STEP_PAIRS = LANES / 2;
+  localparam integer NEED_B_AT  = 6 - LANES / 2;
 
   localparam FRAME_IDLE = 2'd0;
   localparam FRAME_TILE = 2'd1;
@@ -226,19 +234,20 @@ module ipa_stream_in (
   reg          beat_b_valid;
   reg  [2:0]   half_offset;
   reg  [6:0]   row;
-  reg  [2:0]   step;
+  reg  [STEP_BITS-1:0] step;
   reg  [7:0]   tile;
   reg  [1:0]   set_busy;
 
-  wire         block_row_first = (row[2:0] == 3'd2) & (step == 3'd0);
-  wire         block_row_last  = (row[2:0] == 3'd1) & (row[6:3] != 4'd0) & (step == 3'd7);
+  wire         row_last_step   = &step;
+  wire         block_row_first = (row[2:0] == 3'd2) & (step == {STEP_BITS{1'b0}});
+  wire         block_row_last  = (row[2:0] == 3'd1) & (row[6:3] != 4'd0) & row_last_step;
   wire         set_wait        = block_row_first & set_busy[row[3]];
-  wire         need_b          = (half_offset >= 3'd2);
+  wire         need_b          = (half_offset >= NEED_B_AT[2:0]);
   wire         step_ready      = beat_a_valid & (~need_b | beat_b_valid) & ~set_wait;
   wire         issue           = step_ready & (~gb_valid | ~stall);
 
-  // Step 7 also takes columns 64 and 65, so it moves five sample pairs instead of four
-  wire [3:0]   offset_sum   = {1'b0, half_offset} + ((step == 3'd7) ? 4'd5 : 4'd4);
+  // The last step of a row also takes columns 64 and 65, so it moves one sample pair more
+  wire [3:0]   offset_sum   = {1'b0, half_offset} + STEP_PAIRS[3:0] + {3'd0, row_last_step};
   wire         beat_done    = (offset_sum >= 4'd6);
   wire [2:0]   offset_next  = beat_done ? offset_sum[2:0] - 3'd6 : offset_sum[2:0];
   wire         shift        = issue & beat_done;
@@ -288,7 +297,7 @@ module ipa_stream_in (
   end
 
   // Step position and tile number
-  wire         tile_end = (row == 7'd65) & (step == 3'd7);
+  wire         tile_end = (row == 7'd65) & row_last_step;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [6:0]   output_row = row - 7'd2;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -305,7 +314,7 @@ module ipa_stream_in (
 
   ipa_clock_gate u_gate_row (
     .clk     (clk),
-    .en      ((issue & (step == 3'd7)) | rst),
+    .en      ((issue & row_last_step) | rst),
     .scan_en (scan_en),
     .gclk    (row_clk)
   );
@@ -320,10 +329,10 @@ module ipa_stream_in (
   always @(posedge position_clk) begin
     if (rst) begin
       half_offset <= 3'd0;
-      step        <= 3'd0;
+      step        <= {STEP_BITS{1'b0}};
     end else begin
       half_offset <= offset_next;
-      step        <= step + 3'd1;
+      step        <= step + 1'b1;
     end
   end
 
@@ -356,10 +365,10 @@ module ipa_stream_in (
 
   always @(posedge issue_clk) begin
     gb_row        <= row;
-    gb_step       <= step;
-    gb_samples    <= beat_pair[20 * half_offset +: 100];
+    gb_samples    <= beat_pair[20 * half_offset +: 10 * LANES + 20];
     gb_tag_last   <= block_row_last;
     gb_tag_parity <= output_row[3];
+    gb_tag_col    <= step[STEP_BITS-1 -: 3];
   end
 
   always @(posedge clk) begin
@@ -399,7 +408,7 @@ module ipa_stream_in (
     .gclk    (descriptor_clk)
   );
 
-  // The last step of a block row lies at offset 2 of beat A, and that beat ends the row
+  // The last step of a block row ends with beat A, and that beat ends the row
   always @(posedge descriptor_clk) begin
     desc_tile <= tile;
     desc_row  <= output_row[5:3];

@@ -3,15 +3,17 @@
 // word and counter and pushes one entry for every bank that has an increment, or for all eight banks on the
 // last segment of a block row. The stop is registered from the next occupancy and freezes every stage from
 // the issue register to stage 2, so a full queue never takes a push.
-module ipa_xbar (
+module ipa_xbar #(
+  parameter LANES = 8
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
 
   // Binning lanes
-  input  wire [7:0]   bin_valid,
-  input  wire [55:0]  bin_mode,
-  input  wire [63:0]  bin_weight,
+  input  wire [LANES-1:0]   bin_valid,
+  input  wire [7*LANES-1:0] bin_mode,
+  input  wire [8*LANES-1:0] bin_weight,
 
   // Segment tag from the Sobel stage
   input  wire         sob_valid,
@@ -32,6 +34,8 @@ module ipa_xbar (
   output wire [10:0]  q_incr2,
   input  wire [7:0]   q_pop
 );
+
+  localparam PAIRS = LANES * (LANES - 1) / 2;
 
   genvar i;
   genvar j;
@@ -74,13 +78,13 @@ module ipa_xbar (
     tag_col    <= {tag_col[5:0], sob_tag_col};
   end
 
-  // Stage 1: lane pairs of one mode, pair (i, j) with i < j at bit 7i - i(i-1)/2 + j - i - 1
-  wire [27:0] pair_match;
+  // Stage 1: lane pairs of one mode, pair (i, j) with i < j at bit (LANES-1)i - i(i-1)/2 + j - i - 1
+  wire [PAIRS-1:0] pair_match;
 
   generate
-    for (i = 0; i < 7; i = i + 1) begin : g_pair_row
-      for (j = i + 1; j < 8; j = j + 1) begin : g_pair
-        localparam PAIR = 7 * i - (i * (i - 1)) / 2 + j - i - 1;
+    for (i = 0; i < LANES - 1; i = i + 1) begin : g_pair_row
+      for (j = i + 1; j < LANES; j = j + 1) begin : g_pair
+        localparam PAIR = (LANES - 1) * i - (i * (i - 1)) / 2 + j - i - 1;
 
         assign pair_match[PAIR] = bin_valid[i] & bin_valid[j] & (bin_mode[7 * i +: 7] == bin_mode[7 * j +: 7]);
       end
@@ -93,10 +97,10 @@ module ipa_xbar (
   reg         compare_last;
   reg         compare_parity;
   reg  [2:0]  compare_col;
-  reg  [7:0]  compare_lane;
-  reg  [55:0] compare_mode;
-  reg  [63:0] compare_weight;
-  reg  [27:0] compare_match;
+  reg  [LANES-1:0]   compare_lane;
+  reg  [7*LANES-1:0] compare_mode;
+  reg  [8*LANES-1:0] compare_weight;
+  reg  [PAIRS-1:0]   compare_match;
 
   ipa_clock_gate u_gate_compare (
     .clk     (clk),
@@ -116,22 +120,22 @@ module ipa_xbar (
   end
 
   // Stage 2: same-mode sums
-  wire [87:0] lane_sum;
+  wire [11*LANES-1:0] lane_sum;
 
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_lane
-      wire [7:0] same;
-      reg  [10:0] total;
+    for (i = 0; i < LANES; i = i + 1) begin : g_lane
+      wire [LANES-1:0] same;
+      reg  [10:0]      total;
 
-      for (j = 0; j < 8; j = j + 1) begin : g_same
+      for (j = 0; j < LANES; j = j + 1) begin : g_same
         if (j == i) begin : g_self
           assign same[j] = compare_lane[i];
         end else if (j < i) begin : g_lower
-          localparam PAIR = 7 * j - (j * (j - 1)) / 2 + i - j - 1;
+          localparam PAIR = (LANES - 1) * j - (j * (j - 1)) / 2 + i - j - 1;
 
           assign same[j] = compare_match[PAIR];
         end else begin : g_upper
-          localparam PAIR = 7 * i - (i * (i - 1)) / 2 + j - i - 1;
+          localparam PAIR = (LANES - 1) * i - (i * (i - 1)) / 2 + j - i - 1;
 
           assign same[j] = compare_match[PAIR];
         end
@@ -140,7 +144,7 @@ module ipa_xbar (
       always @(*) begin : add_lanes
         integer k;
         total = 11'd0;
-        for (k = 0; k < 8; k = k + 1) begin
+        for (k = 0; k < LANES; k = k + 1) begin
           total = total + (same[k] ? {3'd0, compare_weight[8 * k +: 8]} : 11'd0);
         end
       end
@@ -153,9 +157,9 @@ module ipa_xbar (
   reg         sum_last;
   reg         sum_parity;
   reg  [2:0]  sum_col;
-  reg  [7:0]  sum_lane;
-  reg  [55:0] sum_mode;
-  reg  [87:0] sum_value;
+  reg  [LANES-1:0]    sum_lane;
+  reg  [7*LANES-1:0]  sum_mode;
+  reg  [11*LANES-1:0] sum_value;
 
   ipa_clock_gate u_gate_sum (
     .clk     (clk),
@@ -196,7 +200,7 @@ module ipa_xbar (
         integer k;
         hit  = 1'b0;
         incr = 11'd0;
-        for (k = 0; k < 8; k = k + 1) begin
+        for (k = 0; k < LANES; k = k + 1) begin
           if (sum_lane[k] & (sum_mode[7 * k +: 7] == m)) begin
             hit  = 1'b1;
             incr = incr | sum_value[11 * k +: 11];

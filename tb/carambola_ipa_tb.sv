@@ -6,7 +6,7 @@ module carambola_ipa_tb;
   // Tile and record sizes
   localparam integer BEATS_PER_TILE = 363;
   localparam integer RECORDS_PER_TILE = 85;
-  localparam integer LANES = 8;
+  localparam integer LANES = 4;
 
   // Targets
   localparam integer TILE_CYCLES_LIMIT = 4800 / LANES;
