@@ -214,11 +214,11 @@ Architecture changes
      - ``conflicts`` with the queue overflow assertion, ``workload`` rate
    * - 6
      - 48 scan chains in place of 40. Trial synthesis gave 17,673 flops on
-       ``clk``, so 39 core chains would hold 453 to 455 flops each, above the
-       limit of 400.
+       ``clk`` at 8 lanes (16,644 at 4), so 39 core chains would hold up to
+       455 flops each, above the limit of 400.
      - serious
-     - The scan ports grow to 48 chains. The 47 core chains hold 371 to 379
-       flops and chain 47 the 243 ``hclk`` flops.
+     - The scan ports grow to 48 chains. At 4 lanes the 47 core chains hold
+       354 or 355 flops and chain 47 the 243 ``hclk`` flops.
      - floorplan and scan check in CI (``chain_lengths``), scan shift
        simulation
    * - 7
@@ -230,3 +230,12 @@ Architecture changes
      - The drain of block row 7 is always urgent, so the updates of the next
        tile wait instead.
      - ``conflicts`` tile-end assertion (171 cycles)
+   * - 8
+     - 4 pixel lanes in place of 8. At 8 lanes synthesis gave 75,563 cells
+       against about 50,000, and the lane count is the size the customer lets
+       us choose. At 4 lanes a tile takes 1,056 issue cycles, and forwarding in
+       the banks is used on every pair of segments of one block.
+     - serious
+     - The block is built with LANES = 4 (63,655 cells). The rate target is
+       4,800 / 4 = 1,200 cycles a tile, and the bench measures 1,056.
+     - ``workload`` rate, every run bit-exact, tile-end assertion

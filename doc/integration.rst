@@ -3,8 +3,8 @@ Carambola-IPA integration notes
 ===============================
 
 Carambola-IPA is one flat hard macro, ``carambola_ipa``, with its ten SRAM
-macros inside. Its die is 220.320 x 137.700 um and its core
-216.000 x 133.380 um, from trial synthesis, and the outline is fixed at RTL
+macros inside. Its die is 208.224 x 130.140 um and its core
+203.904 x 125.820 um, from trial synthesis, and the outline is fixed at RTL
 freeze. Tiles enter on the north edge, candidate
 records leave on the east edge, and the register bus, clocks and resets come in
 on the south edge. The ports and registers are specified in Carambola-IPA

@@ -10,10 +10,14 @@ each of the 85 blocks it emits one record with the three heaviest modes and
 their weights, so that the encoder cores evaluate only those candidates.
 
 The block is hardened flat as one macro, ``carambola_ipa``, on ASAP7 at
-1.0 GHz. It has about 75,000 cells after synthesis and ten SRAM macros. The top has one sizing
-parameter, ``LANES``, the number of pixel lanes. Its default of 8 is the only
-value built, every unit is written for 8 lanes, and no bench or flow overrides
-it. Everything below is for 8 lanes.
+1.0 GHz. It has about 64,000 cells after synthesis and ten SRAM macros. The top has one sizing
+parameter, ``LANES``, the number of pixel lanes, which may be 4 or 8. It sets
+the size of the input, Sobel, binning and crossbar units, and no other unit
+depends on it. The block is built with its default of 4, because that brings
+the cell count nearest the customer's figure of about 50,000 (8 lanes gave
+75,563 cells after synthesis, 4 lanes give 63,655). No bench or flow overrides
+it. Everything below is for 4 lanes, with the value at 8 lanes in parentheses
+where it differs.
 
 Ports, the register map and the outcome of requests that meet are specified in
 Carambola-IPA ports and registers. The reference model implements the function
@@ -23,8 +27,9 @@ Data path
 =========
 
 Tiles arrive on an AXI4-Stream input on the core clock ``clk``. The input unit
-frames them and cuts every pixel row into steps of 10 samples. The Sobel unit
-turns each step into gradients for 8 lanes, and each binning lane maps its
+frames them and cuts every pixel row into steps of 6 samples (10 at 8 lanes).
+The Sobel unit turns each step into gradients for 4 lanes, and each binning lane
+maps its
 gradient to a mode and a weight. The combining crossbar sums updates of the same
 mode and steers them to eight histogram banks, one SRAM macro each. When a block
 row of 8x8 blocks is complete, its histograms are drained from the banks, sent
@@ -45,9 +50,9 @@ on the fabric clock ``hclk``.
        issue, row descriptors
      - 1
    * - ``ipa_sobel``
-     - two-row window in flops, Gx and Gy for 8 lanes
+     - two-row window in flops, Gx and Gy for 4 lanes
      - 2
-   * - ``ipa_bin_lane`` (x8)
+   * - ``ipa_bin_lane`` (x4)
      - weight, family, threshold compare tree, mode
      - 3
    * - ``ipa_xbar``
@@ -161,21 +166,23 @@ and the four 16x16 records after block row 1) have the bit clear.
 Gearbox
 -------
 
-The gearbox in ``ipa_stream_in`` turns beats into steps. A step is 10 samples
-of one input row r, columns 8s to 8s+9, for step s = 0 to 7. Every row takes
-exactly 8 steps, whatever its alignment to the beats, and neighbouring steps
-overlap by two columns, because lane l of step s needs columns 8s+l to 8s+l+2.
-The gearbox takes up to 12 samples a cycle and issues one step a cycle whenever
-the samples for it are there.
+The gearbox in ``ipa_stream_in`` turns beats into steps. A step is
+LANES + 2 = 6 samples of one input row r, columns 4s to 4s+5, for step s = 0 to
+15. Every row takes exactly 64 / LANES = 16 steps (8 at 8 lanes), whatever its
+alignment to the beats, and neighbouring steps overlap by two columns, because
+lane l of step s needs columns 4s+l to 4s+l+2. The last step of a row also
+carries columns 64 and 65, which only the window keeps. The gearbox takes up to
+12 samples a cycle and issues one step a cycle whenever the samples for it are
+there.
 
 Rows 0 and 1 of a tile only load the window. From row 2 on, step s of input row
-r is the segment of output row o = r - 2 in block column c = s. A segment is
-therefore 8 consecutive output samples of one row inside one 8x8 block, a tile
-is 64 x 8 = 512 segments, and all 8 updates of a segment fall into the same
-block. Each segment carries a tag with its block column, its set (block row
-parity), and a ``last`` flag on segment c = 7 of output row 8k+7, the last
-segment of block row k. The padding of a short tile is issued as ordinary steps
-of zero samples.
+r is the segment of output row o = r - 2 in block column c = s div 2 (c = s at
+8 lanes). A segment is therefore 4 consecutive output samples of one row inside
+one 8x8 block, a tile is 64 x 16 = 1,024 segments (512 at 8 lanes), and all 4
+updates of a segment fall into the same block. Each segment carries a tag with
+its block column, its set (block row parity), and a ``last`` flag on the last
+segment of output row 8k+7, the last segment of block row k. The padding of a
+short tile is issued as ordinary steps of zero samples.
 
 Gradients
 =========
@@ -287,7 +294,8 @@ Updates
 -------
 
 Stage 1 of the crossbar gives each lane the sum of the weights of all valid
-lanes with the same mode (at most 8 x 255 = 2040, 11 bits) and marks the lowest
+lanes with the same mode (at most 4 x 255 = 1020, and 2040 at 8 lanes, so the
+increments are 11 bits wide) and marks the lowest
 such lane as its leader. Stage 2 places each leader's sum at its bank, word and
 counter. Each bank then gets one queue entry for the segment if it has any
 increment, or if the segment is the ``last`` of its block row. The entry of the
@@ -517,18 +525,19 @@ nothing is lost, and the input resumes when records leave again.
 Throughput
 ----------
 
-The sustained rate at 8 lanes must be one tile in 4,800 / 8 = 600 cycles on the
-workload. The issue point is the bottleneck, at one step a cycle.
+The sustained rate at 4 lanes must be one tile in 4,800 / 4 = 1,200 cycles on
+the workload (600 at 8 lanes). The issue point is the bottleneck, at one step a
+cycle.
 
-===================================================  ======
-Cycles of the issue point per tile                   Cycles
-===================================================  ======
-Segments, 64 output rows x 8                         512
-Window load, input rows 0 and 1 x 8 steps            16
-Total without stalls                                 528
-Margin for bank stalls and issue holds               72
-Target                                               600
-===================================================  ======
+===================================================  =======  =======
+Cycles of the issue point per tile                   4 lanes  8 lanes
+===================================================  =======  =======
+Segments, 64 output rows x 64 / LANES                1,024    512
+Window load, input rows 0 and 1                      32       16
+Total without stalls                                 1,056    528
+Margin for bank stalls and issue holds               144      72
+Target                                               1,200    600
+===================================================  =======  =======
 
 The margin pays for segments that put two or three words into one bank, and
 for urgent drain reads that push updates back. The bench measures both the rate
@@ -595,6 +604,12 @@ yet issued) wait behind a full queue, and at 3 cycles each the first four rows
 grow from 23 to about 45 cycles, which brings the total to about 180. Since the
 drains of block rows 6 and 7 stay urgent from the last segment on, a next tile
 that follows at once cannot lengthen this path.
+
+At 4 lanes the issue point takes 4.1 samples a cycle against the 12 that the
+input delivers, so the input buffer fills and the last beat is accepted only a
+few steps before the last segment. The table therefore holds at both lane
+counts. The bench measures 143 cycles on the workload and 167 on the
+``conflicts`` tiles at 4 lanes (165 and 171 at 8 lanes).
 
 Resets, enable and crossings
 ============================
@@ -665,11 +680,11 @@ utilization, where utilization is the standard-cell area entering placement
 plus the macro area, over the core area. The macros take
 8 x 8.36 x 28.0 + 2 x 8.36 x 33.6 = 1,872.6 + 561.8 = 2,434.4 um2. The plan's
 first estimate of 8,000 um2 of cells gave a core of about 186.5 x 116.6 um.
-Trial synthesis gave 11,393 um2 of cells, so the core must hold
-(11,393 + 2,434) / 0.48 = 28,810 um2. At 1.6:1 that is a core of
-216.000 x 133.380 um (494 rows of 0.27 um), inside a die of
-220.320 x 137.700 um. The 2.16 um margin is the first one at which the core
-edge falls on a row boundary and on the M4 track pitch, so the macros stay on
+Trial synthesis at 4 lanes gave 9,853 um2 of cells, so the core must hold
+(9,853 + 2,434) / 0.48 = 25,599 um2. At 1.6:1 and on the row and track grid
+that is a core of 203.904 x 125.820 um (466 rows of 0.27 um), inside a die of
+208.224 x 130.140 um, at 47.9%. The 2.16 um margin is the first one at which the
+core edge falls on a row boundary and on the M4 track pitch, so the macros stay on
 their tracks when they are flush with the core edge. The outline is fixed at
 RTL freeze, which has not been declared yet.
 
@@ -678,7 +693,7 @@ Macros
 
 Data moves from north to south and then east. The input unit and the Sobel
 window sit under the north edge, with lane 0 to the west. The binning lanes sit
-below them, and the crossbar's lane bus (mode, weight and valid of 8 lanes) runs
+below them, and the crossbar's lane bus (mode, weight and valid of 4 lanes) runs
 east to west above the banks.
 
 The eight bank macros stand along the south edge in four facing pairs (banks 0
@@ -692,9 +707,9 @@ beside the ``cand_*`` pins. The AHB-Lite slave takes the west end of the south
 band.
 
 A facing pair is 8.36 + 14 + 8.36 = 30.72 um wide, so the ten macros and their
-channels need 5 x 30.72 = 153.6 um of the 216 um core. The remaining 62.4 um is
-split evenly, so the AHB region at the west end gets 31.2 um and the gap before
-the merge pair 31.2 um. Any gap between two macros, or between a macro and the
+channels need 5 x 30.72 = 153.6 um of the 203.9 um core. The remaining 50.3 um
+is split evenly, so the AHB region at the west end gets 25.2 um and the gap
+before the merge pair 25.1 um. Any gap between two macros, or between a macro and the
 core edge, is either zero or at least 14 um, because a narrower row gets no tap
 cells. Every macro has a 2 um keep-out, which leaves 10 um of rows in each
 channel. Only N and FN are used, because the macro pins and supply stripes are
@@ -704,8 +719,8 @@ on horizontal M4.
 
     north: s_axis_*
    +----------------------------------------------------------------+
-   |  stream in, Sobel window and gradients (lanes 0..7, W to E)    |
-   |  binning lanes 0..7                                            |
+   |  stream in, Sobel window and gradients (lanes 0..3, W to E)    |
+   |  binning lanes 0..3                                            |
    |  ============= crossbar lane bus =============    selection    |  east:
    |      bank slices 0/1    2/3     4/5     6/7      record queue |  cand_*
    | AHB [M|ch|M][M|ch|M][M|ch|M][M|ch|M]  gap  merge [M|ch|M]      |
@@ -803,10 +818,10 @@ Test
 ====
 
 Full scan uses 48 chains of at most 400 flops. The plan counted on about
-11,000 flops and 40 chains, but trial synthesis gave 17,916 flops (17,673 on
-``clk`` and 243 on ``hclk``), which 39 core chains cannot hold. With 47 core
-chains of 371 to 379 flops there is about 5% left for growth in closure.
-Chain 47 holds the ``hclk`` domain and chains 0 to 46 the ``clk`` domain, so no
+11,000 flops and 40 chains, but trial synthesis gave 16,887 flops at 4 lanes
+(16,644 on ``clk`` and 243 on ``hclk``, and 17,916 at 8 lanes), which 39 core
+chains cannot hold. The 47 core chains hold 354 or 355 flops, which leaves
+about 11% for growth in closure. Chain 47 holds the ``hclk`` domain and chains 0 to 46 the ``clk`` domain, so no
 chain mixes clocks. Scan ports are declared in the RTL with ``scan_out`` tied
 low, so the RTL, the LEF and the netlist agree. The flow swaps the flops and stitches the
 chains by location after global placement. No chain ends on the first stage of

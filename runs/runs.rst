@@ -20,7 +20,7 @@ includes a macro path is an estimate too.
      - Hold (ps)
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Instance area at placement, macros included (um2)
    * - `Bench rate and tile end <01_bench_rate.rst>`_
      - bca6f37
      - RTL bench
@@ -48,3 +48,12 @@ includes a macro path is an estimate too.
      - 0
      - not run
      - 13,959
+   * - `Four lanes <03_four_lanes.rst>`_
+     - 7aa52a2
+     - placement
+     - +27.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 12,411

@@ -2,7 +2,7 @@
 
 Carambola-IPA is the gradient-histogram intra direction pre-analyzer of a video
 transcoder. It takes 64x64 luma tiles with their one-sample border on an
-AXI4-Stream input, computes Sobel gradients for eight samples a cycle, bins
+AXI4-Stream input, computes Sobel gradients for four samples a cycle, bins
 each gradient to one of the 65 angular intra modes, and builds a histogram for
 every 8x8, 16x16, 32x32 and 64x64 block in eight histogram banks and two merge
 memories. For each of a tile's 85 blocks it emits the three heaviest modes on a
@@ -12,32 +12,35 @@ and counters. The block is one flat hard macro, `carambola_ipa`, on ASAP7 at
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed design (commit 46c4d58): the eight bank macros in
+The picture shows the placed design (commit 7aa52a2, 4 lanes): the eight bank macros in
 four facing pairs along the south edge, the merge pair in the south-east
 corner, the tile input pins on the north edge and the candidate pins on the
 east edge.
 
 ## Targets and results
 
-Figures come from commit 46c4d58 unless the table says otherwise. Slack is at
-the SS corner in `func` after placement, with estimated wires and an ideal
+Figures come from commit 7aa52a2 (the block built with `LANES` = 4). Slack is
+at the SS corner in `func` after placement, with estimated wires and an ideal
 clock, and rests on the typical-only macro model, so it is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, workload | at most 4,800 / lanes = 600 cycles a tile | 585 cycles a tile | bench `workload` |
-| Tile-end latency | at most 192 cycles | 165 (workload), 171 worst (`conflicts`) | bench, every run with `cand_ready` high |
-| Pixel lanes | 4 to 8 | 8 | bench `workload` |
-| Records | bit-exact against the reference model | all runs bit-exact | `signoff run --only lock,design,bench` |
-| Size | about 50,000 placed cells (limit 100,000 logic cells) | 75,599 synthesized, 78,293 placed | [placement](runs/02_trial_placement.rst) |
-| Outline | 1.6:1 at 48% starting utilization | die 220.320 x 137.700 um, core 216.000 x 133.380 um, 48.00% | [placement](runs/02_trial_placement.rst) |
-| Core clock | 1.0 GHz at SS, 5% OCV | WNS +17.6 ps, TNS 0 (placement, estimate) | [placement](runs/02_trial_placement.rst) |
-| Scan | chains of at most 400 flops | 48 chains, 243 to 379 flops | [placement](runs/02_trial_placement.rst) |
-| Routing layers | signals M1 to M7, grid on M8 and M9 | global route 0 overflow, M7 0.3% used | [placement](runs/02_trial_placement.rst) |
+| Pixel lanes | 4 to 8, sized for about 50,000 cells | 4 | [four lanes](runs/03_four_lanes.rst) |
+| Throughput, workload | at most 4,800 / lanes = 1,200 cycles a tile | 1,056 cycles a tile | bench `workload` |
+| Tile-end latency | at most 192 cycles | 143 (workload), 167 worst (`conflicts`) | bench, every run with `cand_ready` high |
+| Records | bit-exact against the reference model | all ten runs bit-exact | `signoff run --only lock,design,bench` |
+| Size | about 50,000 placed cells (limit 100,000 logic cells) | 63,655 synthesized, 65,851 placed | [four lanes](runs/03_four_lanes.rst) |
+| Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% | [four lanes](runs/03_four_lanes.rst) |
+| Core clock | 1.0 GHz at SS, 5% OCV | WNS +27.9 ps, TNS 0 (placement, estimate) | [four lanes](runs/03_four_lanes.rst) |
+| Scan | chains of at most 400 flops | 48 chains, 243 to 355 flops | [four lanes](runs/03_four_lanes.rst) |
+| Routing layers | signals M1 to M7, grid on M8 and M9 | global route 0 overflow, M7 0.35% used | [four lanes](runs/03_four_lanes.rst) |
 | SLVT share | at most 32% of cells | 0% (LVT only so far) | synthesis |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Hold at SS and FF | met | not measured yet (no clock tree yet) | |
 | Sign-off | SIGNOFF PASS | not run as a whole | |
+
+At 8 lanes the same RTL gives 75,563 cells, 585 cycles a tile and a worst tile
+end of 171 cycles ([four lanes](runs/03_four_lanes.rst)).
 
 ## Status
 
@@ -59,9 +62,10 @@ bound the specification sets; one breaks the FRAME_ERRORS carry at a count
 of 4,095, which no short run reaches; and one resets a binning lane's stage 1
 valid to 1, which no output can show because the crossbar reads lane valids
 only with a segment tag that the same reset clears. The mutant bars are met
-(27 of 30 and 19 of 20 caught). The cell count is 50% above
-the plan's first estimate, mostly in the crossbar queues, the merge buffering
-and the selection trackers.
+(27 of 30 and 19 of 20 caught). Even at 4 lanes the cell count is
+27% above the customer's figure of about 50,000, mostly in the crossbar
+queues, the merge buffering and the selection trackers, which do not scale
+with the lanes.
 
 ## Tools
 
