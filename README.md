@@ -55,14 +55,14 @@ Open: clock tree synthesis, routing, the GDS and the hand-off views, the full
 checks (scan shift simulation, four-state reset simulation, skew and insertion
 delay, SLVT and clock-gated shares). The design is not signed off. RTL freeze
 has not been declared, so the outline above can still move with the netlist.
-Four mutants of the draw survive and are listed here: two make drain reads
+Five mutants of the draw survive and are listed here: two make drain reads
 urgent more often (the tile-end flag of the drain in `ipa_merge_drain`, and
 `issue_wait[1]` stuck at 1), which only makes the block faster within every
-bound the specification sets; one breaks the FRAME_ERRORS carry at a count
-of 4,095, which no short run reaches; and one resets a binning lane's stage 1
-valid to 1, which no output can show because the crossbar reads lane valids
-only with a segment tag that the same reset clears. The mutant bars are met
-(27 of 30 and 19 of 20 caught). Even at 4 lanes the cell count is
+bound the specification sets; two break the FRAME_ERRORS carry at a count of
+4,095, which no short run reaches; and one lets the drain of a block row start
+before the banks report it done (`row_start` in `ipa_merge_drain`), which the
+bench does not yet provoke. The mutant bars are met (26 of 30 and 19 of 20
+caught). Even at 4 lanes the cell count is
 27% above the customer's figure of about 50,000, mostly in the crossbar
 queues, the merge buffering and the selection trackers, which do not scale
 with the lanes.
