@@ -36,9 +36,9 @@ picture: $(BUILD)/final.png
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan = $(BUILD)/synth.v flow/common.tcl flow/floorplan.tcl constraints/func.sdc
 INPUTS_place = $(BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
-INPUTS_cts = $(BUILD)/place.odb flow/common.tcl flow/report.tcl flow/cts.tcl constraints/func.sdc
-INPUTS_route = $(BUILD)/cts.odb flow/common.tcl flow/report.tcl flow/route.tcl constraints/func.sdc
-INPUTS_final = $(BUILD)/route.odb flow/common.tcl flow/report.tcl flow/final.tcl constraints/func.sdc
+INPUTS_cts = $(BUILD)/place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl constraints/func.sdc
+INPUTS_route = $(BUILD)/cts.odb flow/common.tcl flow/timing.tcl flow/route.tcl constraints/func.sdc
+INPUTS_final = $(BUILD)/route.odb flow/common.tcl flow/timing.tcl flow/final.tcl constraints/func.sdc
 
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(BUILD)
@@ -155,3 +155,36 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks
+# Each takes its database or netlist as a variable, for example make check-scan SCAN_DB=build/flow/final.odb.
+CHECK_THREADS ?= 4
+SCAN_DB ?= $(BUILD)/place.odb
+RESET_NETLIST ?= $(BUILD)/synth.v
+SHARES_DB ?= $(BUILD)/place.odb
+CLOCK_DB ?= $(BUILD)/cts.odb
+OWN_CHECKS = check-scan check-reset check-shares check-clock
+
+.PHONY: $(OWN_CHECKS) own-checks
+
+check-scan:
+	SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(BUILD)/scan_chains.rpt THREADS=$(CHECK_THREADS) scripts/check_scan.sh
+
+check-reset:
+	RESET_NETLIST=$(RESET_NETLIST) scripts/check_reset.sh
+
+check-shares:
+	SHARES_DB=$(SHARES_DB) SHARES_SYNTH_REPORT=$(BUILD)/synth_stat.rpt \
+	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_shares.tcl
+
+check-clock:
+	CLOCK_DB=$(CLOCK_DB) THREADS=$(CHECK_THREADS) scripts/check_clock.sh
+
+# Every check runs even when an earlier one fails.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

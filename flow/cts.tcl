@@ -1,6 +1,6 @@
 # Clock tree: register trees, register file clock taps, timing repair at both corners and legalization
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build/place.odb
 read_sdc constraints/func.sdc
@@ -15,19 +15,19 @@ set_wire_rc -clock -layer M5
 # Register file clock pins
 # The builder would put the ten register files on a macro tree of their own, clocked well ahead of
 # their flops. Their clock pins come off the tree here and are tapped onto the register tree below.
-set register_files {}
+set register_file_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend register_files $inst
+    lappend register_file_insts $inst
   }
 }
 set clock_net [[$block findBTerm clk] getNet]
-foreach inst $register_files {
+foreach inst $register_file_insts {
   foreach pin {rclk wclk} {
     [$inst findITerm $pin] disconnect
   }
 }
-puts "CTS: [llength $register_files] register files taken off [$clock_net getName]"
+puts "CTS: [llength $register_file_insts] register files taken off [$clock_net getName]"
 
 # Register trees
 # BUFx12 buffers throughout keep the leaf slew well under the kit's 60 ps clock limit, and the root
@@ -42,8 +42,6 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 detailed_placement
 estimate_parasitics -placement
 report_clock_figures "CTS tree"
@@ -51,33 +49,28 @@ report_clock_figures "CTS tree"
 # Register file clock taps
 # Each facing pair of register files gets one buffer in its channel, fed from the ungated clk tree net
 # that brings its clock pins closest to 40 ps ahead of the mean arrival at the flops that drive them.
-# Nets are tried in order of a predicted arrival and the first within 5 ps is kept, else the best.
+# Nets within 40 um are tried in order of a predicted arrival, and the first within 5 ps is kept, else
+# the best of eight.
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [get_property [get_cells [$inst getName]] is_buffer]} {
-      lappend found {*}[tree_nets [[$inst findITerm Y] getNet]]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[tree_nets $output]
+      }
     }
   }
   return $found
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_pins [$iterm getName /]]
-    }
-  }
-  return [get_ports [$net getName]]
-}
-
 proc driver_mean_arrival {inst} {
-  set sinks [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set sinks [get_pins [$inst getName]/*_in*]
   set total 0.0
   set count 0
-  foreach cell [all_fanin -to $sinks -startpoints_only -only_cells -flat] {
-    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+  foreach cell [get_fanin -to $sinks -startpoints_only -only_cells -flat] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
@@ -96,26 +89,60 @@ proc macro_clock_arrival {inst} {
 
 set macro_lead 40.0
 set tap_buffer BUFx6f_ASAP7_75t_L
-set tap_delay 25.0
 set wire_delay_per_um 0.25
+set tap_reach 40.0
 set candidates {}
 foreach net [tree_nets $clock_net] {
-  set driver [net_driver $net]
-  set points {}
+  set loads {}
   foreach iterm [$net getITerms] {
-    lappend points [$iterm getAvgXY]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $x $y $arrival]
   }
-  lappend candidates [list $net [get_property $driver arrival_max_rise] $points]
+  if {[llength $loads]} {
+    lappend candidates [list [$net getName] $loads]
+  }
 }
 puts "CTS: [llength $candidates] ungated clk tree nets to tap from"
 
-set pairs {}
-foreach inst $register_files {
-  set box [$inst getBBox]
-  set key [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  dict lappend pairs [expr {round($key / 20000.0)}] $inst
+# Arrival at a tap on a candidate net: the arrival at its nearest load, plus its wire to the tap
+proc tap_estimate {loads location} {
+  global wire_delay_per_um
+  set best {}
+  foreach load $loads {
+    lassign $load x y arrival
+    set distance [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / 1000.0}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {$arrival + $wire_delay_per_um * $distance}]]
+    }
+  }
+  return $best
 }
 
+# A flipped register file pairs with the unflipped one that faces it across the nearest channel.
+set pairs {}
+foreach west $register_file_insts {
+  if {[$west getOrient] ne "MY"} {
+    continue
+  }
+  set gap 1e12
+  foreach east $register_file_insts {
+    set distance [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    if {[$east getOrient] eq "R0" && $distance > 0 && $distance < $gap} {
+      set gap $distance
+      set partner $east
+    }
+  }
+  dict set pairs [$west getName] [list $west $partner]
+}
+
+# The buffer's own delay is not known ahead, so each trial's error corrects the estimate for the next.
 set tap_index 0
 dict for {key members} $pairs {
   set target 0.0
@@ -145,37 +172,41 @@ dict for {key members} $pairs {
     }
   }
 
-  set ranked {}
+  set nearby {}
   foreach candidate $candidates {
-    lassign $candidate net arrival points
-    set distance 1e9
-    foreach point $points {
-      lassign $point ok x y
-      set d [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
-      set distance [expr {min($distance, $d)}]
+    lassign $candidate name loads
+    lassign [tap_estimate $loads $location] distance estimate
+    if {$distance <= $tap_reach} {
+      lappend nearby [list $name $estimate]
     }
-    set distance [expr {$distance / 1000.0}]
-    set predicted [expr {$arrival + $tap_delay + $wire_delay_per_um * $distance}]
-    lappend ranked [list [expr {abs($predicted - $target)}] [$net getName]]
   }
+  set correction 25.0
   set best_error 1e9
   set best_net ""
-  foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
-    set net [$block findNet [lindex $item 1]]
+  for {set trial 0} {$trial < 8 && [llength $nearby]} {incr trial} {
+    set ranked {}
+    foreach item $nearby {
+      lassign $item name estimate
+      lappend ranked [list [expr {abs($estimate + $correction - $target)}] $name $estimate]
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] predicted_error name estimate
+    set nearby [lsearch -all -inline -not -index 0 $nearby $name]
+    set net [$block findNet $name]
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
-    set error [expr {[macro_clock_arrival [lindex $members 0]] - $target}]
-    puts [format "CTS: tap %d from %s, arrival error %.1f ps" $tap_index [$net getName] $error]
+    set arrival [macro_clock_arrival [lindex $members 0]]
+    set error [expr {$arrival - $target}]
+    set correction [expr {$arrival - $estimate}]
+    puts [format "CTS: tap %d trial %d from %s, arrival error %.1f ps" $tap_index $trial $name $error]
     if {abs($error) < abs($best_error)} {
       set best_error $error
       set best_net $net
     }
+    [$buffer findITerm A] disconnect
     if {abs($error) < 5.0} {
       break
     }
-    [$buffer findITerm A] disconnect
   }
-  [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $best_net
   puts [format "CTS: tap %d for %s fed from %s, %.1f ps from its target" $tap_index \
     [join [lmap inst $members {$inst getName}] ", "] [$best_net getName] $best_error]
@@ -185,7 +216,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Register file offsets
-foreach inst $register_files {
+foreach inst $register_file_insts {
   set drivers [driver_mean_arrival $inst]
   set arrival [macro_clock_arrival $inst]
   puts [format "CTS: %s clock at %.1f ps, its drivers at %.1f ps, lead %.1f ps" [$inst getName] $arrival \
@@ -206,8 +237,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # Timing repair at both corners
+# The kit's hold buffers (HB*xp67) are barred with the other fractional cells, and are freed here for
+# hold repair only.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15
+mend_hold HB4xp67_ASAP7_75t_L 3
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -217,7 +252,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_corners "CTS after repair"
 report_clock_figures "CTS final"
-foreach inst $register_files {
+foreach inst $register_file_insts {
   set drivers [driver_mean_arrival $inst]
   set arrival [macro_clock_arrival $inst]
   puts [format "CTS: %s lead %.1f ps" [$inst getName] [expr {$drivers - $arrival}]]

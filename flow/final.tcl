@@ -1,6 +1,6 @@
 # Final database, DEF, netlist, constraints and parasitics, with the routed timing
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build/route.odb
 set ::clock_tree_built 1

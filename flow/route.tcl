@@ -1,6 +1,6 @@
 # Routing: global route and its timing, detailed route, antennas, fill and supply connections
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -45,7 +45,9 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   set_false_path -from [get_ports scan_en]
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 10
+  mend_hold HB4xp67_ASAP7_75t_L 3
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
   set_case_analysis 0 [get_ports scan_en]

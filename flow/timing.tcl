@@ -1,4 +1,4 @@
-# Timing and clock figures printed by the stages after placement
+# Timing figures and hold mends shared by the stages after placement
 
 proc report_corners {label} {
   foreach corner {ss ff} {
@@ -13,7 +13,7 @@ proc register_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set instance [get_cells -of_objects $pin]
-    if {[get_property $instance is_macro] || [get_property $instance is_clock_gate]} {
+    if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock] || [get_property $instance is_clock_gate]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -36,4 +36,33 @@ proc report_clock_figures {label} {
     report_clock_skew -setup -scenes $corner -digits 1
     report_clock_skew -hold -scenes $corner -digits 1
   }
+}
+
+# Hold mends
+# Repair leaves an endpoint when its driver also starts a critical setup path. A delay cell then goes on
+# the endpoint's own pin, which no setup path through the driver passes.
+proc mend_hold {cell rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [dict create]
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {[llength [get_ports -quiet $name]] == 0} {
+        dict set pins $name $pin
+      }
+    }
+    if {[dict size $pins] == 0} {
+      break
+    }
+    dict for {name pin} $pins {
+      # The names are given, because insert_buffer crashes while making one of its own.
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name hold_mend_$total -net_name hold_mend_net_$total
+      incr total
+    }
+    estimate_parasitics -placement
+  }
+  puts "Hold mends: $total delay cells"
+  return $total
 }
