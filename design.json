@@ -45,7 +45,8 @@
       "+test=frame_errors",
       "+test=flat_after_busy",
       "+test=conflicts",
-      "+test=noise"
+      "+test=noise",
+      "+test=late_updates"
     ]
   },
   "spec": "doc/plan.rst",

@@ -174,6 +174,78 @@ def conflict_tiles():
     return [conflict_tile(p, 250 + 100 * i) for i, p in enumerate(CONFLICT_PATTERNS)]
 
 
+# Late final updates
+
+# The block is built with four lanes, so a segment is four output samples and block column c holds
+# segments 2c and 2c + 1
+LANES = 4
+
+
+def single_row_bins(offsets, sign, segment):
+    """Modes and weights of one segment when a single input row differs from a flat tile: the row above
+    the output row (sign -1) or the row below it (sign +1), by offsets per column, one candidate a row."""
+    x = np.arange(LANES * segment + 1, LANES * segment + LANES + 1)
+    gx = offsets[:, x + 1] - offsets[:, x - 1]
+    gy = sign * (offsets[:, x - 1] + 2 * offsets[:, x] + offsets[:, x + 1])
+    return model.binning(gx, gy)
+
+
+def find_segment(rs, offsets, segment, sign, accept, limit=model.COLUMNS, batches=100):
+    free = np.arange(LANES * segment + 2, min(LANES * segment + LANES + 2, limit))
+    for _ in range(batches):
+        candidates = np.repeat(offsets[None, :], 1000, axis=0)
+        candidates[:, free] = rs.randint(-400, 401, (1000, len(free)))
+        found = np.flatnonzero(accept(*single_row_bins(candidates, sign, segment)))
+        if found.size:
+            offsets[:] = candidates[found[0]]
+            return True
+    return False
+
+
+def bank7_word_lanes(modes, word):
+    return (modes > 0) & (BANK[modes] == 7) & (WORD[modes] == word)
+
+
+def every_word(modes, weights):
+    return np.all([bank7_word_lanes(modes, word).any(axis=1) for word in range(3)], axis=0)
+
+
+# The one word 0 update is heavy, so that losing it changes a record
+def heavy_word0_alone(modes, weights):
+    word0 = bank7_word_lanes(modes, 0)
+    others = bank7_word_lanes(modes, 1) | bank7_word_lanes(modes, 2)
+    return (word0.sum(axis=1) == 1) & ~others.any(axis=1) & ((weights * word0).max(axis=1) >= 40)
+
+
+def late_update_tile(rs, level):
+    tile = np.full((model.ROWS, model.COLUMNS), level, dtype=np.int64)
+    for k in range(8):
+        # Input row 8k + 6 gives the last four segments of output row 8k + 6 all three words of bank 7
+        above = np.zeros(model.COLUMNS, dtype=np.int64)
+        for segment in range(12, 16):
+            if not find_segment(rs, above, segment, -1, every_word):
+                raise RuntimeError(f"no offsets for segment {segment} of output row {8 * k + 6}")
+
+        # Input row 8k + 9 gives segment 0 of output row 8k + 7 all three words of bank 7 and segment 1 a
+        # word 0 update only. Columns from 8 on stay flat, so the rest of the block row adds nothing.
+        below = np.zeros(model.COLUMNS, dtype=np.int64)
+        for _ in range(100):
+            find_segment(rs, below, 0, 1, every_word)
+            if find_segment(rs, below, 1, 1, heavy_word0_alone, limit=8, batches=2):
+                break
+        else:
+            raise RuntimeError(f"no offsets for segments 0 and 1 of output row {8 * k + 7}")
+
+        tile[8 * k + 6] += above
+        tile[8 * k + 9] += below
+    return tile
+
+
+def late_update_tiles():
+    rs = np.random.RandomState(5000)
+    return [late_update_tile(rs, level) for level in (400, 500, 600)]
+
+
 # Frame errors
 
 def stray_beats(rs, count, tlast):
@@ -225,6 +297,7 @@ def case_streams():
         "flat_after_busy": stream(flat_after_busy_tiles()),
         "conflicts": stream(conflict_tiles()),
         "frame_errors": frame_error_beats(),
+        "late_updates": stream(late_update_tiles()),
     }
 
 

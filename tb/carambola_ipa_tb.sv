@@ -1283,6 +1283,43 @@ module carambola_ipa_tb;
     if (tiles_seen != 2 || records_seen != 2 * RECORDS_PER_TILE) fail("the bench's own counts after CLEAR are wrong");
   endtask
 
+  // Late final updates in bank 7 at the end of every block row, first with cand_ready high, then again from a
+  // core reset with the output held across each tile boundary. The hold keeps the drain of the last block row
+  // of one tile busy until the first block row of the next one is nearly issued, so its urgent reads slow the
+  // bank while that row's last updates are still queued.
+  task automatic test_late_updates;
+    integer tile;
+    load_case("late_updates");
+    start_up();
+    enable_core();
+    tile_end_bound = 1'b1;
+    record_limit = record_total;
+    send_beats(0, beat_total);
+    wait_records(4000);
+    wait_clk(50);
+    report_tile_end();
+
+    // Second pass from a core reset
+    assert_core_reset();
+    wait_clk(20);
+    release_core_reset();
+    poll_status(0, 1'b0, 40, "CORE_RESET");
+    record_limit = record_total;
+    fork
+      send_beats(0, beat_total);
+      for (tile = 1; tile < tile_total; tile = tile + 1) begin
+        wait (src_next > tile_first[tile] - 90);
+        ready_mode = READY_LOW;
+        wait (src_next > tile_first[tile] + 40);
+        ready_mode = READY_HIGH;
+      end
+    join
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    if (output_stalls_seen == 0) fail("no output stall was counted in the second pass");
+  endtask
+
   // Main
   // The scenario runs in an always block because Verilator executes a non-blocking assignment in an initial block
   // as a blocking one, which would race with the design's flops at the clock edge.
@@ -1310,6 +1347,7 @@ module carambola_ipa_tb;
         "flat_after_busy": watchdog_cycles = 10000;
         "conflicts": watchdog_cycles = 20000;
         "noise": watchdog_cycles = 12000;
+        "late_updates": watchdog_cycles = 15000;
         default: watchdog_cycles = 100;
       endcase
       $display("test %s, core clock period %0.3f ns", test_name, period_ns);
@@ -1324,6 +1362,7 @@ module carambola_ipa_tb;
         "flat_after_busy": run_case("flat_after_busy");
         "conflicts": run_case("conflicts");
         "noise": test_noise();
+        "late_updates": test_late_updates();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s ends at core cycle %0d", test_name, cycle);

@@ -304,7 +304,8 @@ def test_cases_are_current(tmp_path):
         assert (CASES / name).read_bytes() == (tmp_path / name).read_bytes(), name
 
 
-@pytest.mark.parametrize("case", ["workload", "noise", "flat_after_busy", "conflicts", "frame_errors"])
+@pytest.mark.parametrize("case", ["workload", "noise", "flat_after_busy", "conflicts", "frame_errors",
+                                  "late_updates"])
 def test_case_files_agree_with_the_model(case):
     beats = [model.word_beat(word) for word in read_hex(CASES / f"{case}.beats.hex")]
     records = read_hex(CASES / f"{case}.records.hex")
