@@ -46,7 +46,8 @@
       "+test=flat_after_busy",
       "+test=conflicts",
       "+test=noise",
-      "+test=late_updates"
+      "+test=late_updates",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -305,6 +305,7 @@ Register map
      - RO
      - 0
      - tiles started, counted when beat 1 of a tile is taken into the tile
+       (after the padding for a ``tuser`` beat that ends a short tile)
    * - 0x0C
      - RECORDS_OUT
      - RO

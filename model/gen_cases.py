@@ -283,6 +283,64 @@ def frame_error_beats():
     return beats
 
 
+# Review cases
+
+def tile_end_tile(level, column_steps=(8,) * 8, top=None):
+    """Rows with Gy = -40 down to output row 54, Gy = 0 in output row 55 and Gy = 64 from output row 56.
+
+    With the plain slope, Gx = 64 gives modes 38, 50 and 2. The zigzag slope gives Gx = 64 in the left half of
+    each block and Gx = -100 in the right half, which turns mode 2 into 38 and mode 38 into 58 there.
+    """
+    offsets = np.zeros(model.ROWS, dtype=np.int64)
+    offsets[:57] = level - 5 * np.arange(57)
+    offsets[57] = offsets[55]
+    for r in range(58, model.ROWS):
+        offsets[r] = offsets[r - 2] + 16
+    columns = np.concatenate([[0], np.cumsum(np.resize(column_steps, model.COLUMNS - 1))])
+    tile = columns[None, :] + offsets[:, None]
+    if top is not None:
+        tile[:48] = top[:48]
+    return tile
+
+
+def ramp_tile(slope, level):
+    return np.broadcast_to(level + slope * np.arange(model.COLUMNS), (model.ROWS, model.COLUMNS)).copy()
+
+
+# Column steps of the zigzag tile
+ZIGZAG = (8, 8, 8, 8, 8, -33, 8, -33)
+
+# Beat of the second early tlast, taken while the first record of its tile is held
+REVIEW_HELD_TLAST = 180
+
+
+def review_tiles():
+    return {
+        "tile_end": [tile_end_tile(400), tile_end_tile(420, top=camera_tile(9, 5009)),
+                     tile_end_tile(600, column_steps=ZIGZAG)],
+        "ramp": [ramp_tile(slope, level) for slope, level in ((4, 300), (8, 200), (12, 100), (15, 20))],
+        "camera": [camera_tile(kind, 5100 + kind) for kind in (15, 3, 10, 5, 13, 0, 8)],
+    }
+
+
+def review_beats():
+    tiles = review_tiles()
+    camera = [model.tile_beats(tile) for tile in tiles["camera"]]
+    beats = stream(tiles["tile_end"] + tiles["ramp"])
+
+    # Early tlast while the first record of a tile is held at the output, then a reachable one
+    beats += first_beats(camera[0], 200, tlast=True)
+    beats += first_beats(camera[1], REVIEW_HELD_TLAST, tlast=True)
+    beats += camera[2]
+
+    # Long tile followed directly by a good tile, then a tuser as beat 200
+    beats += first_beats(camera[3], 363, tlast=False)
+    beats += camera[4]
+    beats += first_beats(camera[5], 199, tlast=False)
+    beats += camera[6]
+    return beats
+
+
 def stream(tiles):
     beats = []
     for tile in tiles:
@@ -298,6 +356,7 @@ def case_streams():
         "conflicts": stream(conflict_tiles()),
         "frame_errors": frame_error_beats(),
         "late_updates": stream(late_update_tiles()),
+        "review_cases": review_beats(),
     }
 
 

@@ -50,6 +50,7 @@ module carambola_ipa_tb;
   localparam integer READY_LOW = 1;
   localparam integer READY_RANDOM = 2;
   localparam integer READY_TOGGLE = 3;
+  localparam integer READY_HOLD = 4;
 
   // Clocks
   real period_ns = 1.0;
@@ -372,6 +373,7 @@ module carambola_ipa_tb;
   integer ready_low_max = 1;
   integer ready_high_max = 1;
   integer ready_hold = 0;
+  integer hold_record = -1;
 
   always @(posedge clk) begin
     if (ready_mode == READY_HIGH) begin
@@ -380,6 +382,8 @@ module carambola_ipa_tb;
       cand_ready <= 1'b0;
     end else if (ready_mode == READY_TOGGLE) begin
       cand_ready <= ~cand_ready;
+    end else if (ready_mode == READY_HOLD) begin
+      cand_ready <= records_seen + ((cand_valid === 1'b1 && cand_ready === 1'b1) ? 1 : 0) != hold_record;
     end else if (ready_hold > 0) begin
       ready_hold <= ready_hold - 1;
     end else if (random_below(100) < ready_low_percent) begin
@@ -590,6 +594,10 @@ module carambola_ipa_tb;
     ahb_read(address, value);
     low = count_then(address, start - SNAPSHOT_AGE);
     high = count_now(address);
+
+    // A tuser beat that ends a short tile may wait inside while the old tile is padded, and its tile is
+    // counted only when it starts, so TILES_IN can trail the handshakes by one tile.
+    if (address == TILES_IN && low > 0) low = low - 1;
     if (!(allow_zero && value === 32'd0) && ($isunknown(value) || value > high || value < low))
       fail($sformatf("%s reads %0d in traffic, expected %0d to %0d", counter_name(address), value, low, high));
   endtask
@@ -1320,6 +1328,113 @@ module carambola_ipa_tb;
     if (output_stalls_seen == 0) fail("no output stall was counted in the second pass");
   endtask
 
+  // Review cases. Tiles 0 and 1 put mode 38 into bank 0 word 1 in block row 6 but not in its last row, and mode 2
+  // into bank 0 word 0 in every segment of block row 7. Tile 2 alternates modes 2 and 38 in block row 7, so that
+  // every segment needs a read of bank 0 and the drain of block row 6 finds no free read cycle there. Tiles 3 to 6
+  // are single-mode ramps, tiles 7 and 8 end early by tlast, tile 10 is long and is followed at once by a good
+  // tile, and tile 13 starts with a tuser as beat 200 of tile 12.
+  localparam integer REVIEW_END_TILES = 3;
+  localparam integer REVIEW_RAMP = 3;
+  localparam integer REVIEW_EARLY = 7;
+  localparam integer REVIEW_STOP_CYCLES = 1000;
+
+  // The tiles end in order and far apart, so one waiting loop sees each last record in its own cycle
+  task automatic report_review_tile_end;
+    integer latency [0:REVIEW_END_TILES-1];
+    integer worst;
+    integer tile;
+    for (tile = 0; tile < REVIEW_END_TILES; tile = tile + 1) begin
+      wait (record_pointer >= (tile + 1) * RECORDS_PER_TILE);
+      latency[tile] = cycle - beat_handshake_cycle[tile_last[tile]];
+    end
+    worst = 0;
+    for (tile = 0; tile < REVIEW_END_TILES; tile = tile + 1) begin
+      if (latency[tile] > worst) worst = latency[tile];
+    end
+    $display("tile end with bank 0 updates in every segment of block row 7: %0d, %0d and %0d cycles", latency[0],
+             latency[1], latency[2]);
+    $display("FIGURE review_tile_end_cycles %0d", worst);
+  endtask
+
+  // Holds the output from the moment record `offset` of `tile` is next, until the source has stood still for
+  // REVIEW_STOP_CYCLES cycles or has taken beat `until_beat` (counted within the tile, 0 for none)
+  task automatic hold_output(input integer tile, input integer offset, input integer until_beat, output bit reached);
+    integer target;
+    integer taken;
+    integer still;
+    integer start;
+    integer source_tile;
+    target = tile * RECORDS_PER_TILE + offset;
+    hold_record = target;
+    ready_mode = READY_HOLD;
+    wait (record_pointer == target && cand_valid === 1'b1 && cand_ready === 1'b0);
+    start = cycle;
+    taken = src_next;
+    still = 0;
+    reached = 1'b0;
+    while (still < REVIEW_STOP_CYCLES && !reached) begin
+      @(posedge clk);
+      if (src_next != taken) begin
+        taken = src_next;
+        still = 0;
+      end else begin
+        still = still + 1;
+      end
+      reached = until_beat > 0 && src_next > tile_first[tile] + until_beat - 1;
+      if (cycle - start > 8000) begin
+        fail($sformatf("the source still runs %0d cycles after record %0d of tile %0d was held", cycle - start, offset, tile));
+        break;
+      end
+    end
+    if (record_pointer != target) fail($sformatf("%0d records left while cand_ready was low", record_pointer - target));
+    if (!reached && (s_axis_tvalid !== 1'b1 || s_axis_tready !== 1'b0))
+      fail($sformatf("input not stopped with record %0d of tile %0d held", offset, tile));
+    source_tile = tile;
+    while (source_tile + 1 < tile_total && src_next >= tile_first[source_tile + 1]) source_tile = source_tile + 1;
+    if (reached)
+      $display("record %0d of tile %0d held %0d cycles, beat %0d of tile %0d taken in the hold", offset, tile,
+               cycle - start, until_beat, tile);
+    else
+      $display("record %0d of tile %0d held %0d cycles, source stopped at beat %0d of tile %0d", offset, tile,
+               cycle - start, src_next - tile_first[source_tile] + 1, source_tile);
+    ready_mode = READY_HIGH;
+    hold_record = -1;
+  endtask
+
+  task automatic test_review;
+    bit reached;
+    load_case("review_cases");
+    start_up();
+    enable_core();
+    tile_end_bound = 1'b1;
+    record_limit = record_total;
+    fork
+      send_beats(0, beat_total);
+      report_review_tile_end();
+      begin
+        // Long output stops on the ramps, at the first record, in block row 3 and at the last record of a tile
+        hold_output(REVIEW_RAMP, 0, 0, reached);
+        hold_output(REVIEW_RAMP + 1, 28, 0, reached);
+        hold_output(REVIEW_RAMP + 2, 84, 0, reached);
+        hold_output(REVIEW_RAMP + 3, 40, 0, reached);
+
+        // Early tlast at beat 200 behind the held first record of its tile; the source stops before it
+        hold_output(REVIEW_EARLY, 0, 200, reached);
+
+        // Early tlast that the block takes while the first record of its tile is held
+        hold_output(REVIEW_EARLY + 1, 0, tile_last[REVIEW_EARLY + 1] - tile_first[REVIEW_EARLY + 1] + 1, reached);
+        if (!reached) fail("the early tlast of the second short tile was not taken while its first record was held");
+        wait (src_next >= beat_total);
+        wait_records(4000);
+      end
+    join
+    wait_clk(200);
+    check_counters(faulty_total, 1'b1, 1'b0);
+    if (tiles_seen != tile_total) fail($sformatf("%0d tiles started, the case has %0d", tiles_seen, tile_total));
+    report_tile_end();
+  endtask
+
+
   // Main
   // The scenario runs in an always block because Verilator executes a non-blocking assignment in an initial block
   // as a blocking one, which would race with the design's flops at the clock edge.
@@ -1348,6 +1463,7 @@ module carambola_ipa_tb;
         "conflicts": watchdog_cycles = 20000;
         "noise": watchdog_cycles = 12000;
         "late_updates": watchdog_cycles = 15000;
+        "review": watchdog_cycles = 60000;
         default: watchdog_cycles = 100;
       endcase
       $display("test %s, core clock period %0.3f ns", test_name, period_ns);
@@ -1363,6 +1479,7 @@ module carambola_ipa_tb;
         "conflicts": run_case("conflicts");
         "noise": test_noise();
         "late_updates": test_late_updates();
+        "review": test_review();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s ends at core cycle %0d", test_name, cycle);

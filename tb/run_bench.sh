@@ -11,7 +11,7 @@ verilator --binary --timing -Wno-fatal -j 4 --top-module carambola_ipa_tb -Mdir 
   exit 1
 }
 
-tests=${1:-"workload backpressure gaps core_reset fabric_reset registers frame_errors flat_after_busy conflicts noise"}
+tests=${1:-"workload backpressure gaps core_reset fabric_reset registers frame_errors flat_after_busy conflicts noise late_updates review"}
 if [ $# -gt 0 ]; then
   shift
 fi

@@ -305,7 +305,7 @@ def test_cases_are_current(tmp_path):
 
 
 @pytest.mark.parametrize("case", ["workload", "noise", "flat_after_busy", "conflicts", "frame_errors",
-                                  "late_updates"])
+                                  "late_updates", "review_cases"])
 def test_case_files_agree_with_the_model(case):
     beats = [model.word_beat(word) for word in read_hex(CASES / f"{case}.beats.hex")]
     records = read_hex(CASES / f"{case}.records.hex")
@@ -351,3 +351,30 @@ def test_frame_error_case_covers_every_kind():
     assert tiles[0].first_beat == 2
     assert tiles[5].first_beat == tiles[4].first_beat + 363 + 4 + 3
     assert tiles[7].first_beat == tiles[6].first_beat + 363
+
+
+def test_review_tiles_put_their_modes_where_intended():
+    tiles = gen_cases.review_tiles()
+    assert model.bank_map(38)[:2] == (0, 1) and model.bank_map(2)[:2] == (0, 0)
+    left = (np.arange(64) % 8) < 4
+    for index, tile in enumerate(tiles["tile_end"]):
+        mode, _ = model.binning(*model.sobel(tile))
+        zigzag = index == 2
+        assert (mode[48:55, left] == 38).all()
+        assert (mode[48:55, ~left] == (58 if zigzag else 38)).all()
+        assert (mode[55] == 50).all()
+        assert (mode[56:64, left] == 2).all()
+        assert (mode[56:64, ~left] == (38 if zigzag else 2)).all()
+    for tile in tiles["ramp"]:
+        mode, weight = model.binning(*model.sobel(tile))
+        assert (mode == 50).all() and (weight > 0).all()
+
+
+def test_review_case_framing():
+    tiles, _ = model.run(gen_cases.review_beats())
+    kinds = [(t.beats, t.faulty, t.E if t.faulty else None) for t in tiles]
+    assert kinds == [(363, False, None)] * 7 + [(200, True, 4), (gen_cases.REVIEW_HELD_TLAST, True, 3),
+                                                (363, False, None), (363, True, 7), (363, False, None),
+                                                (199, True, 4), (363, False, None)]
+    assert tiles[11].first_beat == tiles[10].first_beat + 363
+    assert tiles[13].first_beat == tiles[12].first_beat + 199
