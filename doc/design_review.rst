@@ -135,7 +135,8 @@ Second review
      - The drain of block row 6 is urgent once the tile's last segment is
        issued, and the drain of block row 7 always. The tile-end table counts
        the pending row-6 drain, 160 cycles, about 180 in the worst case.
-     - tile-end assertion in ``workload``, ``conflicts`` and ``noise``
+     - ``review`` (block row 7 in bank 0 words 0 and 1 against a row-6
+       drain in bank 0, 167 cycles), tile-end assertion in every run
    * - 2
      - Output back pressure does not reliably stop the pixel stream, so a set
        can be reopened before it has been drained.
@@ -143,14 +144,16 @@ Second review
      - A set is released only after its drain, the issue point holds a block
        row until its set is released, and a full record queue holds selection,
        merge and drain.
-     - ``backpressure``
+     - ``review`` (single-mode ramps, output held for over 1,000 cycles),
+       ``backpressure``
    * - 3
      - The frame-error bit changes a queued record and depends on output
        timing.
      - serious
      - The bit is set from block row E on, by input position only, and fixed
        when the block row is issued. Queued records never change.
-     - ``frame_errors`` with output back pressure, ``tests/test_model.py``
+     - ``review`` (early ``tlast`` taken while the tile's first record is
+       held), ``frame_errors``, ``tests/test_model.py``
    * - 4
      - After a missing ``tlast``, the rules for excess beats and for a ``tuser``
        beat disagree.
@@ -158,7 +161,8 @@ Second review
      - A ``tuser`` beat always ends the tile in flight, also while excess beats
        are dropped, and is beat 1 of the next tile. It is held while a short
        tile is padded.
-     - ``frame_errors``
+     - ``review`` (long tile followed at once by a good tile, ``tuser`` as
+       beat 200), ``frame_errors``
 
 Architecture changes
 ====================
@@ -239,3 +243,11 @@ Architecture changes
      - The block is built with LANES = 4 (63,655 cells). The rate target is
        4,800 / 4 = 1,200 cycles a tile, and the bench measures 1,056.
      - ``workload`` rate, every run bit-exact, tile-end assertion
+   * - 9
+     - Drain start. A drain that starts when the row descriptor arrives, before
+       the banks report the block row done, reads a word whose last update is
+       still queued.
+     - serious
+     - The drain of a block row starts only when every bank has set its done
+       bit for that set.
+     - ``late_updates`` (a backlog in bank 7 at the end of every block row)

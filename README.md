@@ -27,8 +27,8 @@ clock, and rests on the typical-only macro model, so it is an estimate.
 |---|---|---|---|
 | Pixel lanes | 4 to 8, sized for about 50,000 cells | 4 | [four lanes](runs/03_four_lanes.rst) |
 | Throughput, workload | at most 4,800 / lanes = 1,200 cycles a tile | 1,056 cycles a tile | bench `workload` |
-| Tile-end latency | at most 192 cycles | 143 (workload), 167 worst (`conflicts`) | bench, every run with `cand_ready` high |
-| Records | bit-exact against the reference model | all ten runs bit-exact | `signoff run --only lock,design,bench` |
+| Tile-end latency | at most 192 cycles | 143 (workload), 167 worst (`conflicts`, `review`) | bench, every run with `cand_ready` high |
+| Records | bit-exact against the reference model | all twelve runs bit-exact | `signoff run --only lock,design,bench` |
 | Size | about 50,000 placed cells (limit 100,000 logic cells) | 63,655 synthesized, 65,851 placed | [four lanes](runs/03_four_lanes.rst) |
 | Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% | [four lanes](runs/03_four_lanes.rst) |
 | Core clock | 1.0 GHz at SS, 5% OCV | WNS +27.9 ps, TNS 0 (placement, estimate) | [four lanes](runs/03_four_lanes.rst) |
@@ -45,7 +45,7 @@ end of 171 cycles ([four lanes](runs/03_four_lanes.rst)).
 ## Status
 
 Closed: the specification and reference model, the full RTL of every unit, the
-self-checking testbench (ten runs, all passing, coverage and mutant bars met),
+self-checking testbench (twelve runs, all passing, coverage and mutant bars met),
 the constraints for `func` and `shift`, and the flow from synthesis through
 floorplan, power grid, scan insertion and detailed placement, with the
 floorplan and scan targets held by a check in CI.
@@ -55,14 +55,12 @@ Open: clock tree synthesis, routing, the GDS and the hand-off views, the full
 checks (scan shift simulation, four-state reset simulation, skew and insertion
 delay, SLVT and clock-gated shares). The design is not signed off. RTL freeze
 has not been declared, so the outline above can still move with the netlist.
-Five mutants of the draw survive and are listed here: two make drain reads
+Four mutants of the draw survive and are listed here: two make drain reads
 urgent more often (the tile-end flag of the drain in `ipa_merge_drain`, and
 `issue_wait[1]` stuck at 1), which only makes the block faster within every
-bound the specification sets; two break the FRAME_ERRORS carry at a count of
-4,095, which no short run reaches; and one lets the drain of a block row start
-before the banks report it done (`row_start` in `ipa_merge_drain`), which the
-bench does not yet provoke. The mutant bars are met (26 of 30 and 19 of 20
-caught). Even at 4 lanes the cell count is
+bound the specification sets, and two break the FRAME_ERRORS carry at a count
+of 4,095, which no short run reaches. The mutant bars are met (26 of 30, and
+20 of 20 in control logic). Even at 4 lanes the cell count is
 27% above the customer's figure of about 50,000, mostly in the crossbar
 queues, the merge buffering and the selection trackers, which do not scale
 with the lanes.
