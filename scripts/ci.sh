@@ -35,6 +35,9 @@ step function signoff run signoff/carambola_ipa.toml --only lock,design,bench,co
 step place make place
 step floorplan make check-floorplan
 step floorplan_fault floorplan_fault
+step shares make check-shares
+step reset make check-reset
+step scan make check-scan
 step early signoff run signoff/carambola_ipa.toml --early build/flow/place.odb --out build/signoff-early
 
 echo "ci: $passed passed, $failed failed"

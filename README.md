@@ -81,11 +81,17 @@ The test command, run by CI on every landing:
 It runs the model's tests, `signoff run signoff/carambola_ipa.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan
 and scan check (and the same check on a deliberately bad floorplan, which must
-fail), and `signoff run --early` on the placed database.
+fail), the project's own checks on the placed design (utilization, outline,
+SLVT and clock-gated shares; a four-state reset simulation in Icarus; a shift
+simulation through all 48 scan chains), and `signoff run --early` on the
+placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place` (each stage saves
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final` (each stage saves
 its database in `build/flow/` and runs again only when the content of its
-inputs changes), `make check-floorplan`, `make signoff-early`, and
+inputs changes), `make check-floorplan`, `make own-checks` (scan shift,
+reset simulation, shares, and skew and insertion delay after the clock tree),
+`make signoff-early`, and
 `tb/run_bench.sh [test]` for quick bench runs. `python3 model/gen_cases.py`
 writes the test cases in `tests/cases/`.
 
