@@ -18,7 +18,7 @@ RTL_FILES := $(call design_field,files)
 export THREADS BUILD PLATFORM_DIR DESIGN_TOP RTL_FILES
 
 .PHONY: all synth floorplan place cts route final gds picture views lef liberty netlist spef sdc \
-  check-floorplan signoff-early signoff-full clean FORCE
+  check-floorplan signoff-early signoff-full signoff clean FORCE
 all: final views
 
 synth: $(BUILD)/synth.v
@@ -33,7 +33,8 @@ picture: $(BUILD)/final.png
 # Stage inputs
 # A stage runs again only when the checksum of its inputs changes, so a rewritten but identical file
 # upstream stops the rebuild there.
-INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+# design.json is read for its file list only, so bench settings in it do not start a new synthesis.
+INPUTS_synth = $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan = $(BUILD)/synth.v flow/common.tcl flow/floorplan.tcl constraints/func.sdc
 INPUTS_place = $(BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
 INPUTS_cts = $(BUILD)/place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl constraints/func.sdc
@@ -148,6 +149,14 @@ signoff-early:
 # Committed picture of the placed layout (runs/place.png)
 runs/place.png: $(BUILD)/place.odb flow/image.py
 	klayout -zz -r flow/image.py -rd placed=$(BUILD)/place.def -rd lefs="$(KIT_LEFS)" -rd out=$@ -rd width=800 -rd height=500
+
+# Full sign-off: every stage and view, the sign-off command, then the project's own checks on the final layout
+signoff: final views
+	@status=0; \
+	signoff run signoff/carambola_ipa.toml --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_DB=$(BUILD)/final.odb SHARES_DB=$(BUILD)/final.odb \
+	  CLOCK_DB=$(BUILD)/final.odb || status=1; \
+	exit $$status
 
 # Checks on every landing
 ci:

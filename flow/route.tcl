@@ -58,6 +58,7 @@ write_guides $build/route.guide
 
 # Detailed route
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+write_db $build/route_detailed.odb
 set drc_file [open $build/route_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file

@@ -57,3 +57,12 @@ includes a macro path is an estimate too.
      - 0
      - not run
      - 12,411
+   * - `Clock tree and first route <04_first_route.rst>`_
+     - 7aa52a2
+     - detailed route, second pass (not finished)
+     - -13.0 (global route)
+     - -30.7
+     - +6.2 (FF)
+     - 0
+     - 22,720 (pass 2 at 40%)
+     - 15,974 (after the clock tree)

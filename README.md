@@ -36,7 +36,9 @@ clock, and rests on the typical-only macro model, so it is an estimate.
 | Routing layers | signals M1 to M7, grid on M8 and M9 | global route 0 overflow, M7 0.35% used | [four lanes](runs/03_four_lanes.rst) |
 | SLVT share | at most 32% of cells | 0% (LVT only so far) | synthesis |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Hold at SS and FF | met | not measured yet (no clock tree yet) | |
+| Clock tree | skew at port registers, macros about 40 ps early | spread at the flops 50.4 ps (SS), 33.1 ps (FF); insertion 389 ps mean at SS; register files 22 to 48 ps early | [first route](runs/04_first_route.rst) |
+| Setup and hold after global route | met at SS and FF | SS setup -13.0 ps (TNS -30.7 ps), hold +23.4 ps at SS and +6.2 ps at FF (estimate) | [first route](runs/04_first_route.rst) |
+| Detailed route | no violations | not finished: 22,720 violations in the second pass | [first route](runs/04_first_route.rst) |
 | Sign-off | SIGNOFF PASS | not run as a whole | |
 
 At 8 lanes the same RTL gives 75,563 cells, 585 cycles a tile and a worst tile
@@ -50,10 +52,14 @@ the constraints for `func` and `shift`, and the flow from synthesis through
 floorplan, power grid, scan insertion and detailed placement, with the
 floorplan and scan targets held by a check in CI.
 
-Open: clock tree synthesis, routing, the GDS and the hand-off views, the full
-`signoff run` in every mode and corner, and the project's own post-layout
-checks (scan shift simulation, four-state reset simulation, skew and insertion
-delay, SLVT and clock-gated shares). The design is not signed off. RTL freeze
+The clock tree is built and repaired at both corners, and global routing
+leaves no overflow with timing within a few picoseconds of closed.
+
+Open: detailed routing (it converges too slowly with the present layer
+adjustments, see [the first route](runs/04_first_route.rst)), the GDS and the
+hand-off views, the full `signoff run` in every mode and corner (`make
+signoff`), and the project's own checks on the routed layout. The design is not
+signed off. RTL freeze
 has not been declared, so the outline above can still move with the netlist.
 Four mutants of the draw survive and are listed here: two make drain reads
 urgent more often (the tile-end flag of the drain in `ipa_merge_drain`, and
