@@ -12,7 +12,14 @@ set_propagated_clock [all_clocks]
 # Routing layers
 # Clock nets keep to M4 and above, where the wire matches the M5 estimate that built the tree.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Layer adjustments
+# M2 and M3 lose the most tracks to pin access and end-of-line rules, and a flat 0.25 left the detailed
+# router with 30,000 violations there while M6 and M7 stayed almost empty, so the lower layers are derated
+# more and the upper ones less.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Global route
 # The router stops with an error while any overflow is left, so that error ends the stage here.

@@ -66,6 +66,18 @@ while M2 and M3 are crowded. The next route will use graded adjustments (about
 0.5 on M2, 0.4 on M3 and 0.15 above), judged at global route first, and the
 stage now saves its database right after detailed routing.
 
+A second global route with graded adjustments (0.5 on M2, 0.4 on M3 and 0.15
+from M4 to M7) also left no overflow. It moved about a fifth of the M2 demand up
+to M4 and M5, and after the same repair it met setup at SS::
+
+   M2     386111   185843   48.13%   0 / 0 / 0
+   M4     729895   210763   28.88%   0 / 0 / 0
+   M5     730824    91062   12.46%   0 / 0 / 0
+   Global route after repair ss: setup WNS 0.2 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps
+   Global route after repair ff: setup WNS 232.8 ps TNS 0.0 ps, hold WNS 5.6 ps TNS 0.0 ps
+
+Its detailed route was started from that result and is the next run to judge.
+
 Not run: detailed route to the end, fill, the GDS, parasitic extraction, the
 sign-off timing at both corners, shift-mode timing, static IR drop, DRC and
 LVS. Hold repair covered functional mode, with ``scan_en`` left free so that

@@ -66,3 +66,12 @@ includes a macro path is an estimate too.
      - 0
      - 22,720 (pass 2 at 40%)
      - 15,974 (after the clock tree)
+   * - `Graded layer adjustments <04_first_route.rst>`_
+     - this commit
+     - global route, detailed route started
+     - +0.2 (global route)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - not reached
+     - 15,974 (after the clock tree)
