@@ -67,7 +67,7 @@ includes a macro path is an estimate too.
      - 22,720 (pass 2 at 40%)
      - 15,974 (after the clock tree)
    * - `Graded layer adjustments <04_first_route.rst>`_
-     - this commit
+     - 49ec8e4
      - global route, detailed route started
      - +0.2 (global route)
      - 0

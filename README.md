@@ -37,7 +37,7 @@ clock, and rests on the typical-only macro model, so it is an estimate.
 | SLVT share | at most 32% of cells | 0% (LVT only so far) | synthesis |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Clock tree | skew at port registers, macros about 40 ps early | spread at the flops 50.4 ps (SS), 33.1 ps (FF); insertion 389 ps mean at SS; register files 22 to 48 ps early | [first route](runs/04_first_route.rst) |
-| Setup and hold after global route | met at SS and FF | SS setup -13.0 ps (TNS -30.7 ps), hold +23.4 ps at SS and +6.2 ps at FF (estimate) | [first route](runs/04_first_route.rst) |
+| Setup and hold after global route | met at SS and FF | SS setup +0.2 ps, hold +23.4 ps at SS and +5.6 ps at FF, with graded layer adjustments (estimate) | [first route](runs/04_first_route.rst), commit 49ec8e4 |
 | Detailed route | no violations | not finished: 22,720 violations in the second pass | [first route](runs/04_first_route.rst) |
 | Sign-off | SIGNOFF PASS | not run as a whole | |
 
@@ -53,7 +53,7 @@ floorplan, power grid, scan insertion and detailed placement, with the
 floorplan and scan targets held by a check in CI.
 
 The clock tree is built and repaired at both corners, and global routing
-leaves no overflow with timing within a few picoseconds of closed.
+leaves no overflow with setup and hold met at both corners (estimates).
 
 Open: detailed routing (it converges too slowly with the present layer
 adjustments, see [the first route](runs/04_first_route.rst)), the GDS and the
