@@ -827,3 +827,59 @@ low, so the RTL, the LEF and the netlist agree. The flow swaps the flops and sti
 chains by location after global placement. No chain ends on the first stage of
 a synchronizer. The macro wrappers hold ``ren`` and ``wen`` low while
 ``scan_en`` is high, so chain contents never reach an array.
+
+Verification
+============
+
+The reference model in ``model/ipa_model.py`` implements this specification,
+and ``model/gen_cases.py`` writes the test inputs and the expected records into
+``tests/cases/``. The testbench compares every record on ``cand_data`` with the
+model's, checks the valid/ready rules and the AHB-Lite responses, and reads the
+counters. Each run is chosen by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - 16 camera-like tiles back to back, ``cand_ready`` high. Holds the rate
+       (4,800 / LANES cycles a tile) and the tile end (192 cycles).
+   * - ``backpressure``
+     - Random and long ``cand_ready`` low periods, one of 3,000 cycles.
+   * - ``gaps``
+     - Random ``tvalid`` gaps and pauses around first and last beats.
+   * - ``core_reset``
+     - Core reset alone in mid-tile and while records leave, with a beat
+       offered in the first cycle after it.
+   * - ``fabric_reset``
+     - Fabric reset alone in mid-transfer and mid-snapshot, with an access in
+       the first ``hclk`` cycle after it.
+   * - ``registers``
+     - Every register, size and error response, CLEAR in traffic and idle,
+       ENABLE cleared mid-tile.
+   * - ``frame_errors``
+     - Short tiles by ``tlast`` and by ``tuser``, long tiles, a single-beat
+       tile and stray beats.
+   * - ``flat_after_busy``
+     - Flat blocks in the slots of busy ones, two block rows later and in the
+       next tile.
+   * - ``conflicts``
+     - Segments that put two or three words into one bank, so the stop holds
+       the pipeline.
+   * - ``noise``
+     - Full-scale noise. Its rate is reported and not held.
+   * - ``late_updates``
+     - A backlog in bank 7 at the end of every block row, so the last update
+       of a block lands just before its drain may read it.
+   * - ``review``
+     - A starved drain of block row 6, long output stops on single-mode ramps,
+       an early ``tlast`` while a record is held, and ``tuser`` after a missing
+       ``tlast``.
+
+Every run with ``cand_ready`` held high asserts the tile-end bound. The
+project's own checks cover what the sign-off command does not measure: the
+floorplan and scan targets, a shift simulation through every chain, a
+four-state reset simulation, the SLVT and clock-gated shares, and skew and
+insertion delay.
