@@ -76,7 +76,16 @@ to M4 and M5, and after the same repair it met setup at SS::
    Global route after repair ss: setup WNS 0.2 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps
    Global route after repair ff: setup WNS 232.8 ps TNS 0.0 ps, hold WNS 5.6 ps TNS 0.0 ps
 
-Its detailed route was started from that result and is the next run to judge.
+Its detailed route was started from that result. The first pass ended with
+27,048 violations against 30,343 with the flat adjustment, so the graded
+adjustment helps but does not by itself make the detailed route converge in
+reasonable time::
+
+   [INFO DRT-0199]   Number of violations = 27048.
+
+The next step is to read where these violations sit (the router's report by
+layer and type, and the cells around them) before the next full route, rather
+than to turn the adjustments further.
 
 Not run: detailed route to the end, fill, the GDS, parasitic extraction, the
 sign-off timing at both corners, shift-mode timing, static IR drop, DRC and

@@ -68,10 +68,10 @@ includes a macro path is an estimate too.
      - 15,974 (after the clock tree)
    * - `Graded layer adjustments <04_first_route.rst>`_
      - 49ec8e4
-     - global route, detailed route started
+     - detailed route, first pass
      - +0.2 (global route)
      - 0
      - +5.6 (FF)
      - 0
-     - not reached
+     - 27,048 (pass 1)
      - 15,974 (after the clock tree)

@@ -38,7 +38,7 @@ clock, and rests on the typical-only macro model, so it is an estimate.
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Clock tree | skew at port registers, macros about 40 ps early | spread at the flops 50.4 ps (SS), 33.1 ps (FF); insertion 389 ps mean at SS; register files 22 to 48 ps early | [first route](runs/04_first_route.rst) |
 | Setup and hold after global route | met at SS and FF | SS setup +0.2 ps, hold +23.4 ps at SS and +5.6 ps at FF, with graded layer adjustments (estimate) | [first route](runs/04_first_route.rst), commit 49ec8e4 |
-| Detailed route | no violations | not finished: 22,720 violations in the second pass | [first route](runs/04_first_route.rst) |
+| Detailed route | no violations | not finished: 27,048 violations after the first pass (graded adjustments) | [first route](runs/04_first_route.rst) |
 | Sign-off | SIGNOFF PASS | not run as a whole | |
 
 At 8 lanes the same RTL gives 75,563 cells, 585 cycles a tile and a worst tile
