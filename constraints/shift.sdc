@@ -62,6 +62,29 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[47]}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync.stage1*/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stage1*/D]
 
+# Fabric to core synchronizers
+# CTRL enable, the clear request and the snapshot request are levels into two-flop synchronizers on
+# clk. The two clocks stay unrelated in shift mode, where these D inputs are also unselected, so the
+# wire to the first stage keeps the functional bound of one core period and its hold check is dropped.
+set fabric_to_core [get_pins u_sync_control.stage1*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $fabric_to_core
+set_false_path -hold -from [get_clocks hclk] -to $fabric_to_core
+
+# Core to fabric synchronizers
+# Core reset, busy, enabled and the two acknowledges are levels into two-flop synchronizers on hclk,
+# bounded as in functional mode to one fabric period, without a hold check.
+set core_to_fabric [get_pins u_ahb_regs.u_sync_core.stage1*/D]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to $core_to_fabric
+set_false_path -hold -from [get_clocks clk] -to $core_to_fabric
+
+# Counter snapshot
+# The holding register is stable from its capture until the next request, and the shadows load it only
+# after the synchronized acknowledge, so the core-to-shadow paths keep the functional bound of one fabric
+# period without a hold check.
+set snapshot_shadows [get_pins u_ahb_regs.shadow*/D]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to $snapshot_shadows
+set_false_path -hold -from [get_clocks clk] -to $snapshot_shadows
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

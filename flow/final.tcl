@@ -8,6 +8,24 @@ read_sdc constraints/func.sdc
 design_settings {L R SL}
 set_propagated_clock [all_clocks]
 
+# Antennas
+# The kit's technology LEF carries no antenna rules, so the check must come out clean and there is no
+# diode cell to repair with.
+set antenna_violations [check_antennas -report_file $build/final_antennas.rpt]
+puts "Final: $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+  error "final: $antenna_violations antenna violations"
+}
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each gap
+# takes the filler of its neighbours' threshold flavour, so all three flavours are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+report_design_area
+
 # Database, DEF, netlist and constraints
 # Both are written ahead of extraction, which drops the router's patches from the database.
 write_db $build/final.odb

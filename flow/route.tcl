@@ -64,27 +64,12 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
 write_guides $build/route.guide
 
 # Detailed route
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-write_db $build/route_detailed.odb
+# The violation report is written after every pass, so a run that does not converge can be read by
+# layer and location while it goes on. Antennas, fill and supply connections follow in the final stage,
+# so that a routed database is saved before them.
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set drc_file [open $build/route_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 puts "Route: $drc_count violations after detailed route"
-
-# Antennas
-# The kit's technology LEF carries no antenna rules, so the check must come out clean and there is no
-# diode cell to repair with.
-set antenna_violations [check_antennas -report_file $build/route_antennas.rpt]
-puts "Route: $antenna_violations antenna violations"
-if {$antenna_violations > 0} {
-  error "route: $antenna_violations antenna violations"
-}
-
-# Fill
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-report_design_area
-
 write_db $build/route.odb
