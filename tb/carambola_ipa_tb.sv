@@ -336,7 +336,8 @@ module carambola_ipa_tb;
           fail($sformatf("cand_data changed while cand_ready was low: %h to %h", output_held_data, cand_data));
       end
     end
-    if (cycle >= 4 && scan_out !== 48'd0) fail($sformatf("scan_out reads %h, not 0", scan_out));
+    // scan_out is not checked: the specification gives it as the chain outputs, which in func show the
+    // state of each chain's last register once the chains are stitched; only the RTL ties it low.
     output_held <= cand_valid === 1'b1 && cand_ready === 1'b0;
     output_held_data <= cand_data;
 
