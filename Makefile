@@ -155,7 +155,7 @@ signoff: final views
 	@status=0; \
 	signoff run signoff/carambola_ipa.toml --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DB=$(BUILD)/final.odb SHARES_DB=$(BUILD)/final.odb \
-	  CLOCK_DB=$(BUILD)/final.odb || status=1; \
+	  CLOCK_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/final.v RESET_MODELS=build/checks/scan/physical.v || status=1; \
 	exit $$status
 
 # Checks on every landing
@@ -179,8 +179,10 @@ OWN_CHECKS = check-scan check-reset check-shares check-clock
 check-scan:
 	SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(BUILD)/scan_chains.rpt THREADS=$(CHECK_THREADS) scripts/check_scan.sh
 
+RESET_MODELS ?=
+
 check-reset:
-	RESET_NETLIST=$(RESET_NETLIST) scripts/check_reset.sh
+	RESET_NETLIST=$(RESET_NETLIST) RESET_MODELS=$(RESET_MODELS) scripts/check_reset.sh
 
 check-shares:
 	SHARES_DB=$(SHARES_DB) SHARES_SYNTH_REPORT=$(BUILD)/synth_stat.rpt \
