@@ -5,6 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# Detailed routing runs alone and takes most of the time, so it has a thread count of its own. Each
+# count gives its own, repeatable result.
+ROUTE_THREADS ?= 12
 BUILD ?= build/flow
 DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -17,7 +20,7 @@ RTL_FILES := $(call design_field,files)
 
 export THREADS BUILD PLATFORM_DIR DESIGN_TOP RTL_FILES
 
-.PHONY: all synth floorplan place cts route final gds picture views lef liberty netlist spef sdc \
+.PHONY: all synth floorplan place cts groute route final gds picture views lef liberty netlist spef sdc \
   check-floorplan signoff-early signoff-full signoff clean FORCE
 all: final views
 
@@ -25,6 +28,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 gds: $(BUILD)/final.gds
@@ -36,9 +40,10 @@ picture: $(BUILD)/final.png
 # design.json is read for its file list only, so bench settings in it do not start a new synthesis.
 INPUTS_synth = $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan = $(BUILD)/synth.v flow/common.tcl flow/floorplan.tcl constraints/func.sdc
-INPUTS_place = $(BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
+INPUTS_place = $(BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan.tcl constraints/func.sdc
 INPUTS_cts = $(BUILD)/place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl constraints/func.sdc
-INPUTS_route = $(BUILD)/cts.odb flow/common.tcl flow/timing.tcl flow/route.tcl constraints/func.sdc
+INPUTS_groute = $(BUILD)/cts.odb flow/common.tcl flow/timing.tcl flow/groute.tcl constraints/func.sdc
+INPUTS_route = $(BUILD)/groute.odb flow/common.tcl flow/route.tcl constraints/func.sdc
 INPUTS_final = $(BUILD)/route.odb flow/common.tcl flow/timing.tcl flow/final.tcl constraints/func.sdc
 
 $(BUILD)/%.sum: FORCE
@@ -50,7 +55,8 @@ $(BUILD)/%.sum: FORCE
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v
 $(BUILD)/place.sum: $(BUILD)/floorplan.odb
 $(BUILD)/cts.sum: $(BUILD)/place.odb
-$(BUILD)/route.sum: $(BUILD)/cts.odb
+$(BUILD)/groute.sum: $(BUILD)/cts.odb
+$(BUILD)/route.sum: $(BUILD)/groute.odb
 $(BUILD)/final.sum: $(BUILD)/route.odb
 
 # Stages
@@ -78,8 +84,11 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/cts.tcl,cts)
 
+$(BUILD)/groute.odb: $(BUILD)/groute.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/groute.tcl,groute)
+
 $(BUILD)/route.odb: $(BUILD)/route.sum
-	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/route.tcl,route)
+	$(call run_stage,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl,route)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)

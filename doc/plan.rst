@@ -685,8 +685,28 @@ Trial synthesis at 4 lanes gave 9,853 um2 of cells, so the core must hold
 that is a core of 203.904 x 125.820 um (466 rows of 0.27 um), inside a die of
 208.224 x 130.140 um, at 47.9%. The 2.16 um margin is the first one at which the
 core edge falls on a row boundary and on the M4 track pitch, so the macros stay on
-their tracks when they are flush with the core edge. The outline is fixed at
-RTL freeze, which has not been declared yet.
+their tracks when they are flush with the core edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7aa52a2, the last change to ``rtl/``, built with
+``LANES`` = 4. The first full pass (synthesis, scan, clock tree, global route)
+called for no RTL change: setup and hold are met at both corners at global
+route, global routing has no overflow, and the scan chains, the crossings and
+the gate-level runs pass. The freeze fixes the outline derived above:
+
+==========  ==========  ==========
+Area        Width (um)  Height (um)
+==========  ==========  ==========
+Die         208.224     130.140
+Core        203.904     125.820
+==========  ==========  ==========
+
+The core is 1.621:1, the nearest to 1.6:1 on the row and track grid, and the
+starting utilization is 47.9%. A later change to the RTL or the outline needs a
+reason from a report, a review or a failing test, and is recorded in the design
+review.
 
 Macros
 ------
@@ -726,6 +746,18 @@ on horizontal M4.
    | AHB [M|ch|M][M|ch|M][M|ch|M][M|ch|M]  gap  merge [M|ch|M]      |
    +----------------------------------------------------------------+
     south: AHB-Lite, clocks, resets            (scan ports on the west edge)
+
+Placement density
+-----------------
+
+Global placement starts from about 55% of the free core area, scan flops
+included, and its target density is 0.58, so the cells spread over the whole
+core. The clock tree, its repair and the hold cells add about a fifth to the
+cell area after it, mostly where the cells already are. With a target of 0.62
+and the scan flops swapped in after global placement, a fifth of the core
+stayed empty while the packed part reached 75 to 95% in 10 um bins after the
+clock tree, and the detailed router ended its first pass with 27,048
+violations.
 
 Pins
 ----
@@ -823,9 +855,17 @@ Full scan uses 48 chains of at most 400 flops. The plan counted on about
 chains cannot hold. The 47 core chains hold 354 or 355 flops, which leaves
 about 11% for growth in closure. Chain 47 holds the ``hclk`` domain and chains 0 to 46 the ``clk`` domain, so no
 chain mixes clocks. Scan ports are declared in the RTL with ``scan_out`` tied
-low, so the RTL, the LEF and the netlist agree. The flow swaps the flops and stitches the
-chains by location after global placement. No chain ends on the first stage of
-a synchronizer. The macro wrappers hold ``ren`` and ``wen`` low while
+low, so the RTL, the LEF and the netlist agree; once the chains are stitched,
+``scan_out`` shows each chain's last register in ``func``. The flow swaps the
+flops for their scan twins before global placement, so that the placer spreads
+them at their final size, and stitches the chains after it. A shift path
+between flops on different clock gates crosses the clock tree near its root,
+where the 5% early and late derates cost 25 to 40 ps of hold at FF, so the
+chains follow the clock nets: the flops of each clock gate are stitched
+together, in a snake over their own area, and the gates follow each other in a
+snake over the core. The sequence is cut into the 47 core chains at equal
+counts, so a chain may start and end anywhere in the core. No chain ends on the
+first stage of a synchronizer. The macro wrappers hold ``ren`` and ``wen`` low while
 ``scan_en`` is high, so chain contents never reach an array.
 
 Verification

@@ -1,4 +1,4 @@
-# Placement: global placement, scan insertion, port buffers, electrical repair and legalization
+# Placement: scan flops, global placement, scan chains, port buffers, electrical repair and legalization
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/floorplan.odb
@@ -9,10 +9,18 @@ design_settings
 # Repair then buffers scan_en, which the functional case analysis would hold constant and leave alone.
 unset_case_analysis [get_ports scan_en]
 
-# Global placement
-global_placement -timing_driven -routability_driven -density 0.62
+# Scan flops
+# The flops take their scan masters first, so that global placement spreads them at their final size.
+source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Scan
+# Global placement
+# The target density is a few points above the utilization that global placement starts from (about
+# 55% with the scan flops), so the cells spread over the whole core. At 0.62, with the scan flops
+# swapped afterwards, a fifth of the core stayed empty while the packed part reached 75 to 95% after
+# the clock tree, where the detailed router could not converge.
+global_placement -timing_driven -routability_driven -density 0.58
+
+# Scan chains
 source [file join [file dirname [info script]] scan.tcl]
 
 # Port buffers and electrical repair

@@ -1,43 +1,17 @@
-# Scan insertion on the globally placed design: flop swap, clock domains and chains stitched by location
+# Scan insertion on the globally placed design: clock domains and chains stitched by location
+# The flops were swapped for their scan twins ahead of global placement (scan_swap.tcl).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 48
 set chain_limit 400
 
-# Flop swap
-# SDFHx1 to x3 have the D, CLK and QN pins of DFFHQNx1 to x3 and add SE and SI. odb swaps only masters
-# with the same pins, so each flop is rebuilt in place under its own name with its connections, at the
-# drive strength that placement gave it.
-set names {}
-foreach inst [$block getInsts] {
-  if {[string match DFFHQNx* [[$inst getMaster] getName]]} {
-    lappend names [$inst getName]
-  }
-}
 set flops {}
-foreach name $names {
-  set inst [$block findInst $name]
-  regexp {^DFFHQN(x[0-9])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> drive flavour
-  set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$flavour]
-  set nets {}
-  foreach pin {CLK D QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
   }
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $scan_master $name]
-  foreach {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
-    }
-  }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend flops $inst
 }
-puts "Scan: [llength $flops] flops rebuilt as SDFH"
+puts "Scan: [llength $flops] scan flops to stitch"
 
 # Clock domains
 # Each flop's clock net is traced back through clock gates and buffers to its clock port.
@@ -141,46 +115,85 @@ proc unit_location {unit} {
 }
 
 # Chain order
-# Core flops are cut into 47 bands of equal count from south to north, and each band is walked east
-# along its lower half and back west along its upper half, so a chain starts and ends near its pins on
-# the west edge. Chain 47 holds the hclk flops.
-proc serpentine {units} {
+# A shift path between two flops on different clock gates crosses the clock tree high up, where the 5%
+# early and late derates on the two branches cost 25 to 40 ps of hold at FF, and such links needed a
+# hold buffer each (12,619 cells when chains followed location alone). So the flops are grouped by
+# clock net, which before the clock tree is the clock gate's output or the clock root: the groups are
+# walked in a snake over the core by their centres, in bands of 16 um, and the flops of each group in a
+# snake of their own in bands of 1.08 um (four rows). The core sequence is then cut at unit boundaries
+# into 47 chains of nearly equal length; chain 47 holds the hclk flops in the same order.
+proc snake {items band} {
+  # items: {x y payload}; returns the payloads in a snake of bands of the given height (dbu)
   set keyed {}
-  foreach unit $units {
-    lassign [unit_location $unit] x y
-    lappend keyed [list $y $x $unit]
+  foreach item $items {
+    lassign $item x y payload
+    set row [expr {int(floor(double($y) / $band))}]
+    set along [expr {$row % 2 == 0 ? double($x) : -double($x)}]
+    lappend keyed [list $row $along $payload]
   }
-  set keyed [lsort -real -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set outward [lsort -real -index 1 [lrange $keyed 0 [expr {$half - 1}]]]
-  set inward [lsort -real -decreasing -index 1 [lrange $keyed $half end]]
+  # lsort is a merge sort, so the second sort keeps the order along each band.
   set order {}
-  foreach item [concat $outward $inward] {
-    lappend order {*}[lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $item 2]
   }
   return $order
 }
 
-set core_units [chain_units [dict get $domains clk]]
-set keyed {}
-foreach unit $core_units {
-  lassign [unit_location $unit] x y
-  lappend keyed [list $y $unit]
-}
-set keyed [lsort -real -index 0 $keyed]
-set core_chains [expr {$chain_count - 1}]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set end [expr {round(double([llength $keyed]) * ($chain + 1) / $core_chains)}]
-  set units {}
-  foreach item [lrange $keyed $start [expr {$end - 1}]] {
-    lappend units [lindex $item 1]
+proc domain_order {units} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
   }
-  lappend chains [serpentine $units]
-  set start $end
+  set centres {}
+  dict for {net members} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach unit $members {
+      lassign [unit_location $unit] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}] $net]
+  }
+  set order {}
+  foreach net [snake $centres [ord::microns_to_dbu 16.0]] {
+    set items {}
+    foreach unit [dict get $groups $net] {
+      lassign [unit_location $unit] x y
+      lappend items [list $x $y $unit]
+    }
+    lappend order {*}[snake $items [ord::microns_to_dbu 1.08]]
+  }
+  return [list $order [dict size $groups]]
 }
-lappend chains [serpentine [chain_units [dict get $domains hclk]]]
+
+lassign [domain_order [chain_units [dict get $domains clk]]] core_units core_groups
+set core_chains [expr {$chain_count - 1}]
+set total 0
+foreach unit $core_units {
+  incr total [llength $unit]
+}
+set chains {}
+set order {}
+set placed 0
+foreach unit $core_units {
+  lappend order {*}$unit
+  incr placed [llength $unit]
+  set chain [llength $chains]
+  if {$chain < $core_chains - 1 && $placed >= round(double($total) * ($chain + 1) / $core_chains)} {
+    lappend chains $order
+    set order {}
+  }
+}
+lappend chains $order
+lassign [domain_order [chain_units [dict get $domains hclk]]] fabric_units fabric_groups
+set order {}
+foreach unit $fabric_units {
+  lappend order {*}$unit
+}
+lappend chains $order
+puts "Scan: $core_groups core clock groups, $fabric_groups fabric clock groups"
 
 # Stitching
 # SDFHx1 shifts in inverted (SI to QN), which the shift simulation accounts for.
