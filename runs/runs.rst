@@ -75,3 +75,21 @@ includes a macro path is an estimate too.
      - 0
      - 27,048 (pass 1)
      - 15,974 (after the clock tree)
+   * - `Graded adjustments, second pass <05_density_and_scan_order.rst>`_
+     - c0bfadc
+     - detailed route, third pass (stopped)
+     - +0.2 (global route)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 4,026 (pass 2)
+     - 15,974 (after the clock tree)
+   * - `Density and scan order <05_density_and_scan_order.rst>`_
+     - e849338
+     - global route
+     - +2.3 (global route)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - see the next run
+     - 15,062 (after the clock tree)
