@@ -117,7 +117,7 @@ lef: $(VIEWS)/$(DESIGN_TOP).lef
 liberty: $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib
 netlist: $(VIEWS)/$(DESIGN_TOP).v
 spef: $(VIEWS)/$(DESIGN_TOP)_ss.spef $(VIEWS)/$(DESIGN_TOP)_ff.spef
-sdc: $(VIEWS)/$(DESIGN_TOP).sdc
+sdc: $(VIEWS)/$(DESIGN_TOP).sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
 
 $(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
@@ -141,6 +141,11 @@ $(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD)/final_%.spef
 	cp $< $@
 
 $(VIEWS)/$(DESIGN_TOP).sdc: $(BUILD)/final.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Shift mode is not applied in the flow, so its view is the committed constraint file.
+$(VIEWS)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 

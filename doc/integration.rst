@@ -4,8 +4,8 @@ Carambola-IPA integration notes
 
 Carambola-IPA is one flat hard macro, ``carambola_ipa``, with its ten SRAM
 macros inside. Its die is 208.224 x 130.140 um and its core
-203.904 x 125.820 um, from trial synthesis, and the outline is fixed at RTL
-freeze. Tiles enter on the north edge, candidate
+203.904 x 125.820 um, from trial synthesis, and RTL freeze (commit 7aa52a2)
+fixes that outline. Tiles enter on the north edge, candidate
 records leave on the east edge, and the register bus, clocks and resets come in
 on the south edge. The ports and registers are specified in Carambola-IPA
 ports and registers, and the function in the Carambola-IPA specification.
@@ -126,7 +126,11 @@ holds the ``hclk`` domain, so no chain mixes clocks. ``scan_en`` high selects
 shift, opens every clock gate and keeps the SRAM macros from reading or
 writing. Shift runs at 100 MHz on both clocks. In functional operation the
 parent must hold ``scan_en`` low. The stitched netlist in the hand-off defines
-the order and length of every chain.
+the order and length of every chain; the chains follow the clock gates, so a
+chain may start and end anywhere in the core. In functional operation each
+``scan_out`` shows the state of its chain's last register, which has no reset
+and is unknown after power-up in a four-state simulation; the parent should not
+read ``scan_out`` outside test.
 
 Views
 =====
