@@ -93,3 +93,12 @@ includes a macro path is an estimate too.
      - 0
      - see the next run
      - 15,062 (after the clock tree)
+   * - `First full pass <06_first_full_pass.rst>`_
+     - e849338
+     - GDS and sign-off (SIGNOFF FAIL: electrical, ir)
+     - +7.9 (sign-off SS)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 15,065 (final)

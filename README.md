@@ -10,66 +10,47 @@ valid/ready stream. An AHB-Lite slave on its own clock holds enable, status
 and counters. The block is one flat hard macro, `carambola_ipa`, on ASAP7 at
 1.0 GHz, with ten fakeregfile macros.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/final.png)
 
 The picture shows the placed design (commit 7aa52a2, 4 lanes): the eight bank macros in
 four facing pairs along the south edge, the merge pair in the south-east
 corner, the tile input pins on the north edge and the candidate pins on the
 east edge.
 
+The picture shows the routed block (commit e849338, 4 lanes).
+
 ## Targets and results
 
-Figures come from commit 7aa52a2 (the block built with `LANES` = 4). Slack is
-at the SS corner in `func` after placement, with estimated wires and an ideal
-clock, and rests on the typical-only macro model, so it is an estimate.
+Figures come from `signoff run` on commit e849338 ([first full pass](runs/06_first_full_pass.rst), runs/signoff.csv). Macro paths use the typical-only model, so slack is an estimate.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Pixel lanes | 4 to 8, sized for about 50,000 cells | 4 | [four lanes](runs/03_four_lanes.rst) |
-| Throughput, workload | at most 4,800 / lanes = 1,200 cycles a tile | 1,056 cycles a tile | bench `workload` |
-| Tile-end latency | at most 192 cycles | 143 (workload), 167 worst (`conflicts`, `review`) | bench, every run with `cand_ready` high |
-| Records | bit-exact against the reference model | all twelve runs bit-exact | `signoff run --only lock,design,bench` |
-| Size | about 50,000 placed cells (limit 100,000 logic cells) | 63,655 synthesized, 65,851 placed | [four lanes](runs/03_four_lanes.rst) |
-| Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% | [four lanes](runs/03_four_lanes.rst) |
-| Core clock | 1.0 GHz at SS, 5% OCV | WNS +27.9 ps, TNS 0 (placement, estimate) | [four lanes](runs/03_four_lanes.rst) |
-| Scan | chains of at most 400 flops | 48 chains, 243 to 355 flops | [four lanes](runs/03_four_lanes.rst) |
-| Routing layers | signals M1 to M7, grid on M8 and M9 | global route 0 overflow, M7 0.35% used | [four lanes](runs/03_four_lanes.rst) |
-| SLVT share | at most 32% of cells | 0% (LVT only so far) | synthesis |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Clock tree | skew at port registers, macros about 40 ps early | spread at the flops 50.4 ps (SS), 33.1 ps (FF); insertion 389 ps mean at SS; register files 22 to 48 ps early | [first route](runs/04_first_route.rst) |
-| Setup and hold after global route | met at SS and FF | SS setup +0.2 ps, hold +23.4 ps at SS and +5.6 ps at FF, with graded layer adjustments (estimate) | [first route](runs/04_first_route.rst), commit 49ec8e4 |
-| Detailed route | no violations | not finished: 27,048 violations after the first pass (graded adjustments) | [first route](runs/04_first_route.rst) |
-| Sign-off | SIGNOFF PASS | not run as a whole | |
-
-At 8 lanes the same RTL gives 75,563 cells, 585 cycles a tile and a worst tile
-end of 171 cycles ([four lanes](runs/03_four_lanes.rst)).
+| Target | Specification | Result |
+|---|---|---|
+| Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056; 143 (167 worst) |
+| Setup and hold, func and shift, SS/TT/FF | met | met: setup +7.9 ps, hold +7.9 ps |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass |
+| Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% |
+| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.99%, 98.83% |
+| Scan | chains of at most 400 | 48 chains, 243 to 355 flops, shift passes through all |
+| Static IR drop | at most 3% | 9.4% VDD, 8.6% VSS: missed |
+| Slew | Liberty and SDC limits | 22 scan SI pins over 0.32 ns at SS: missed |
+| Power (workload) | reported | 90.7 mW |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical, ir) |
 
 ## Status
 
-Closed: the specification and reference model, the full RTL of every unit, the
-self-checking testbench (twelve runs, all passing, coverage and mutant bars met),
-the constraints for `func` and `shift`, and the flow from synthesis through
-floorplan, power grid, scan insertion and detailed placement, with the
-floorplan and scan targets held by a check in CI.
+Closed: specification, model, RTL, bench (twelve runs, coverage 100% lines and
+99.7% branches with no exclusions, mutant bars met), constraints for `func` and
+`shift`, the flow to a routed GDS with views (`make final views`), and 26 of 28
+sign-off checks. RTL freeze is declared at commit 7aa52a2 with the outline above
+(Carambola-IPA specification, RTL freeze). The block is one level, so flat
+timing across a hierarchy does not apply.
 
-The clock tree is built and repaired at both corners, and global routing
-leaves no overflow with setup and hold met at both corners (estimates).
-
-Open: detailed routing (it converges too slowly with the present layer
-adjustments, see [the first route](runs/04_first_route.rst)), the GDS and the
-hand-off views, the full `signoff run` in every mode and corner (`make
-signoff`), and the project's own checks on the routed layout. The design is not
-signed off. RTL freeze
-has not been declared, so the outline above can still move with the netlist.
-Four mutants of the draw survive and are listed here: two make drain reads
-urgent more often (the tile-end flag of the drain in `ipa_merge_drain`, and
-`issue_wait[1]` stuck at 1), which only makes the block faster within every
-bound the specification sets, and two break the FRAME_ERRORS carry at a count
-of 4,095, which no short run reaches. The mutant bars are met (26 of 30, and
-20 of 20 in control logic). Even at 4 lanes the cell count is
-27% above the customer's figure of about 50,000, mostly in the crossbar
-queues, the merge buffering and the selection trackers, which do not scale
-with the lanes.
+Open, each a row in `signoff/pending`: static IR drop (the M7 straps are too
+sparse), slew on 22 scan links, scan_out unknown after reset on the netlist
+(control outputs are all known), and the 84.9 ps spread of clk insertion against
+the project's 60 ps. The design is not signed off. Four mutant survivors are
+listed in runs and the bench: two performance-only drain mutants and two in the
+FRAME_ERRORS carry at 4,095.
 
 ## Tools
 
@@ -93,7 +74,7 @@ simulation through all 48 scan chains), and `signoff run --early` on the
 placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` (each stage saves
+`make groute`, `make route`, `make final`, `make views`, `make signoff` (each stage saves
 its database in `build/flow/` and runs again only when the content of its
 inputs changes), `make check-floorplan`, `make own-checks` (scan shift,
 reset simulation, shares, and skew and insertion delay after the clock tree),
