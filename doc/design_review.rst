@@ -88,7 +88,8 @@ Plan review
      - M6 and M8 both run east to west, so the lower grid never reaches the
        supply pins.
      - serious
-     - Sparse M7 straps join M6 to M8.
+     - M7 straps join M6 to M8 (every 7.2 um since the first full pass, for
+       the drop at the macros).
      - signoff grid and ir
    * - 11
      - STATUS cannot show the core in reset, because the snapshot's core side is

@@ -127,10 +127,9 @@ shift, opens every clock gate and keeps the SRAM macros from reading or
 writing. Shift runs at 100 MHz on both clocks. In functional operation the
 parent must hold ``scan_en`` low. The stitched netlist in the hand-off defines
 the order and length of every chain; the chains follow the clock gates, so a
-chain may start and end anywhere in the core. In functional operation each
-``scan_out`` shows the state of its chain's last register, which has no reset
-and is unknown after power-up in a four-state simulation; the parent should not
-read ``scan_out`` outside test.
+chain may start and end anywhere in the core. Each ``scan_out`` is gated by
+``scan_en``: it shows its chain's last register only while ``scan_en`` is high
+and is 0 otherwise, also just after reset.
 
 Views
 =====

@@ -771,13 +771,23 @@ to M7.
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, sparse M7
-straps, and M8 and M9 straps, with the supply pins (VDD and VSS) on the M9
-straps. M6 and M8 both run east to west, so only the M7 straps join them. Their
-pitch is wide, so they cost M7 only a few percent of its signal tracks. Over the
-macros, M5 straps meet the macros' M4 supply stripes. The static IR drop must
-stay within 3% of the supply on each rail at the workload's power, with 2 mW
-added for every macro.
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps every
+5.4 um, M7 straps, and M8 and M9 straps every 21.6 um, with the supply pins (VDD
+and VSS) on the M9 straps. M6 and M8 both run east to west, so only the M7
+straps join them. Over the macros, M5 straps every 1.08 um meet the macros' M4
+supply stripes. The static IR drop must stay within 3% of the supply on each
+rail at the workload's power, with 2 mW added for every macro.
+
+The register files set the M7 pitch. Each draws several milliwatts through its
+M4 stripes, and the macro band lies along the south edge, so the drop gathers
+there. The first full pass had a VDD and VSS pair of M7 straps every 43.2 um,
+which cost M7 only a few percent of its tracks; M6 then carried each macro's
+current up to 40 um sideways, and the static drop was 9.4% on VDD and 8.6% on
+VSS, against 3%. On the placed design, the grid analyser's estimate falls from
+10.1% to 2.7% with a pair every 10.8 um and to 1.7% with a pair every 7.2 um and
+the macros' M5 straps at 1.08 um rather than 2.16 um. The grid takes the last:
+its M7 straps block about a fifth of M7's tracks, a layer that the first full
+pass left almost empty (runs/07).
 
 Clocks and modes
 ================
@@ -855,8 +865,10 @@ Full scan uses 48 chains of at most 400 flops. The plan counted on about
 chains cannot hold. The 47 core chains hold 354 or 355 flops, which leaves
 about 11% for growth in closure. Chain 47 holds the ``hclk`` domain and chains 0 to 46 the ``clk`` domain, so no
 chain mixes clocks. Scan ports are declared in the RTL with ``scan_out`` tied
-low, so the RTL, the LEF and the netlist agree; once the chains are stitched,
-``scan_out`` shows each chain's last register in ``func``. The flow swaps the
+low, so the RTL, the LEF and the netlist agree. Once the chains are stitched,
+each ``scan_out`` takes its chain's last register through an AND gate with
+``scan_en``, so that it stays 0 in ``func`` as in the RTL and is never unknown
+after reset, since the last register of a chain may have no reset. The flow swaps the
 flops for their scan twins before global placement, so that the placer spreads
 them at their final size, and stitches the chains after it. A shift path
 between flops on different clock gates crosses the clock tree near its root,

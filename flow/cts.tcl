@@ -243,6 +243,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15
 mend_hold HB4xp67_ASAP7_75t_L 3
+
+# Electrical repair after hold repair
+# Hold repair hangs weak delay cells on shift links, and on the links between clock groups they drive
+# long wires: the first full pass left 22 scan inputs over the slow corner's 320 ps slew limit. Repair
+# buffers or sizes them with a margin, and hold repair then mends what the new buffers changed.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring
 check_placement -verbose

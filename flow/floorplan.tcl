@@ -137,16 +137,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Power grid
-# M1 and M2 follow the rows, M5 and M6 carry the core, sparse M7 straps join M6 to M8, and the M8 and M9
-# straps hold the supply pins. A VDD and VSS pair of M7 straps every 43.2 um takes under 4% of M7's
-# tracks. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch, because the default
+# M1 and M2 follow the rows, M5 and M6 carry the core, M7 straps join M6 to M8, and the M8 and M9
+# straps hold the supply pins. Each register file draws several milliwatts through its M4 stripes,
+# so the drop gathers at the macro band: with a VDD and VSS pair of M7 straps every 43.2 um, M6 carried
+# each macro's current up to 40 um sideways and the first full pass dropped 9.4% on VDD. A pair every
+# 7.2 um, with the macros' M5 straps at 1.08 um, brings the estimate on the placed design from 10.1% to
+# 1.7% (runs/07); the straps take about a fifth of M7's tracks, a layer that routing left almost empty.
+# Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch, because the default
 # arrays break the kit's cut spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 7.2 -offset 1.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
@@ -157,10 +161,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
-# The register files bring VDD and VSS as horizontal M4 stripes, which M5 straps cross and tie to M6.
+# The register files bring VDD and VSS as horizontal M4 stripes 1.5 um apart, which M5 straps every
+# 1.08 um cross and tie to M6.
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -voltage_domains CORE -orient {R0 MY} -halo [list $keep_out $keep_out $keep_out $keep_out] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen

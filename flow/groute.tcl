@@ -46,20 +46,26 @@ if {$setup_slack < $setup_limit} {
 }
 
 # Repair on the global routes
-# A small miss is repaired here, with the moved cells rerouted incrementally.
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  global_route -start_incremental
+# Routed wires run longer than the placement estimate, so slew and capacitance are repaired again on the
+# global routes, and a small timing miss with them; the moved cells are rerouted incrementally.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+if {$setup_slack < 0.0} {
   repair_timing -setup -setup_margin 5
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 10
-  mend_hold HB4xp67_ASAP7_75t_L 3
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
-  set_case_analysis 0 [get_ports scan_en]
-  estimate_parasitics -global_routing
-  report_corners "Global route after repair"
 }
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10
+mend_hold HB4xp67_ASAP7_75t_L 3
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_corners "Global route after repair"
+sta::redirect_file_begin $build/groute_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
 write_guides $build/route.guide
 write_db $build/groute.odb

@@ -202,6 +202,7 @@ foreach inst $flops {
   [$inst findITerm SE] connect $scan_enable
 }
 
+set scan_out_gate AND2x2_ASAP7_75t_L
 set report [open $build/scan_chains.rpt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
@@ -237,7 +238,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $source
+  # Each port takes its chain's last QN through an AND gate with scan_en, so that scan_out is 0 outside
+  # shift as the RTL has it, and never shows a data register that the reset leaves unknown.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $gate setLocation [expr {[$pin_box xMin] + [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
 
   set clock [expr {$chain == $chain_count - 1 ? "hclk" : "clk"}]
   puts $report "chain $chain clock $clock length [llength $order]"

@@ -51,6 +51,28 @@ close $channel
 # Chains of the database
 # Each chain is followed from its scan_in port through buffers and inverters to the next SI pin, and
 # from each QN on to the next SI or to its scan_out port.
+# Whether a net is driven from an input port through buffers only
+proc from_port {net port} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc next_stage {net} {
   set ends {}
   set pending [list $net]
@@ -75,6 +97,13 @@ proc next_stage {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend ends [list flop [$inst getName]]
+      } elseif {[string match AND2* $master] && [[$iterm getMTerm] getName] eq "A" \
+          && [from_port [[$inst findITerm B] getNet] scan_en]} {
+        # The gate on scan_out passes the chain while scan_en is high.
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
       } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
