@@ -315,7 +315,8 @@ result [expr {$high == 0}] signal_layers [expr {$high ? "$high signal shapes abo
 
 # Scan chains
 # Chains are traced from each scan_in port through buffers to SI pins and from each QN to the next SI
-# or the scan_out port, so the figures follow the netlist and not the flow's report.
+# or, through the scan_en gate, the scan_out port, so the figures follow the netlist and not the flow's
+# report.
 proc through_buffers {net} {
   set ends {}
   set pending [list $net]
@@ -345,10 +346,39 @@ proc through_buffers {net} {
         if {$out ne "NULL"} {
           lappend pending $out
         }
+      } elseif {[string match AND2* $master] && [[$iterm getMTerm] getName] eq "A" \
+          && [from_port [[$inst findITerm B] getNet] scan_en]} {
+        # The gate on scan_out passes the chain while scan_en is high.
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
       }
     }
   }
   return $ends
+}
+
+# Whether a net is driven from an input port through buffers only
+proc from_port {net port} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 
 proc clock_port {inst} {
