@@ -32,6 +32,8 @@ colours = {
     "M8": (0x40c0c0, 0),
     "M9": (0x808080, 0),
 }
+# A routed picture leaves the cell outlines out (outlines=0): with fill in every row they cover the core.
+show_outlines = globals().get("outlines", "1") != "0"
 layout = view.cellview(index).layout()
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -40,7 +42,7 @@ while not iterator.at_end():
     if name in colours:
         properties.fill_color, _ = colours[name]
         properties.frame_color = colours[name][0]
-        properties.visible = True
+        properties.visible = name != "OUTLINE" or show_outlines
         properties.transparent = name in ("M5", "M7", "M8", "M9")
         properties.dither_pattern = 1 if name in ("M5", "M7", "M8", "M9") else 0
         if name == "OUTLINE":

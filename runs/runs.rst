@@ -102,3 +102,12 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,065 (final)
+   * - `Second full pass <07_second_full_pass.rst>`_
+     - a0be846
+     - GDS and sign-off (SIGNOFF FAIL: slack, exceptions)
+     - +8.6 (sign-off SS)
+     - 0
+     - -3.5 (sign-off SS, one endpoint)
+     - 0
+     - 0
+     - 15,077 (final)

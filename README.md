@@ -12,45 +12,53 @@ and counters. The block is one flat hard macro, `carambola_ipa`, on ASAP7 at
 
 ![Routed layout](runs/final.png)
 
-The picture shows the placed design (commit 7aa52a2, 4 lanes): the eight bank macros in
-four facing pairs along the south edge, the merge pair in the south-east
-corner, the tile input pins on the north edge and the candidate pins on the
-east edge.
-
-The picture shows the routed block (commit e849338, 4 lanes).
+The picture shows the routed block (commit a0be846, 4 lanes): M5 signal wires
+in green, the M7 supply straps every 7.2 um in violet, the M8 straps across,
+the tile input pins on the north edge, the candidate pins on the east edge and
+the scan pins on the west edge. The eight bank macros stand in four facing pairs
+along the south edge, with the merge pair in the south-east corner.
 
 ## Targets and results
 
-Figures come from `signoff run` on commit e849338 ([first full pass](runs/06_first_full_pass.rst), runs/signoff.csv). Macro paths use the typical-only model, so slack is an estimate.
+Figures come from `signoff run` and the project's own checks on the layout of
+commit a0be846 ([second full pass](runs/07_second_full_pass.rst),
+runs/signoff.csv). Macro paths, power and IR drop use the typical-only macro
+model, so those figures are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
 | Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056; 143 (167 worst) |
-| Setup and hold, func and shift, SS/TT/FF | met | met: setup +7.9 ps, hold +7.9 ps |
+| Setup, func and shift, SS/TT/FF | met | met: +8.6 ps (SS, func) |
+| Hold, func and shift, SS/TT/FF | met | missed at SS by 3.5 ps at one endpoint (scan_in[0]); +3.7 ps at FF |
 | Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass |
 | Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% |
-| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.99%, 98.83% |
+| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 1.02%, 98.83% |
 | Scan | chains of at most 400 | 48 chains, 243 to 355 flops, shift passes through all |
-| Static IR drop | at most 3% | 9.4% VDD, 8.6% VSS: missed |
-| Slew | Liberty and SDC limits | 22 scan SI pins over 0.32 ns at SS: missed |
+| Reset | no control output unknown after reset | 18 of 18 on RTL and the final netlist |
+| Static IR drop | at most 3% | 1.89% (13.2 mV) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met |
+| Clock spread at the flops (own) | at most 60 ps | 82.3 ps at SS: missed |
 | Power (workload) | reported | 90.7 mW |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical, ir) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack (hold) and exceptions on the pending list |
 
 ## Status
 
 Closed: specification, model, RTL, bench (twelve runs, coverage 100% lines and
 99.7% branches with no exclusions, mutant bars met), constraints for `func` and
-`shift`, the flow to a routed GDS with views (`make final views`), and 26 of 28
-sign-off checks. RTL freeze is declared at commit 7aa52a2 with the outline above
+`shift`, the flow to a routed GDS with views (`make final views`), static IR
+drop and slew. RTL freeze is declared at commit 7aa52a2 with the outline above
 (Carambola-IPA specification, RTL freeze). The block is one level, so flat
 timing across a hierarchy does not apply.
 
-Open, each a row in `signoff/pending`: static IR drop (the M7 straps are too
-sparse), slew on 22 scan links, scan_out unknown after reset on the netlist
-(control outputs are all known), and the 84.9 ps spread of clk insertion against
-the project's 60 ps. The design is not signed off. Four mutant survivors are
-listed in runs and the bench: two performance-only drain mutants and two in the
-FRAME_ERRORS carry at 4,095.
+Open, each a row in `signoff/pending`: hold at SS misses by 3.5 ps at the first
+flop of chain 0 (to be mended by a scripted ECO on the routed database); the
+exceptions check fails the func SDC's false path to `scan_out`, which matches no
+path now that `scan_out` is gated by `scan_en` (moved into the flow in the
+commit after a0be846, where `make ci` passes; the full layout has not been
+rebuilt with it); and the 82.3 ps spread of clk insertion against the project's
+60 ps. The design is not signed off. Four mutant survivors are listed in runs
+and the bench: two performance-only drain mutants and two in the FRAME_ERRORS
+carry at 4,095.
 
 ## Tools
 
