@@ -61,12 +61,11 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[47]}]
 set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[47]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[47]}]
 
-# Core chain ends in this mode
-# With scan_en low, scan_in reaches only the unselected SI inputs and scan_out shows functional state
-# that nothing outside samples, and the 1.0 ns budget leaves no time of a 1.0 ns period, so their setup
-# is timed only in shift mode. Their hold checks stay.
+# Core chain inputs in this mode
+# With scan_en low, scan_in reaches only the unselected SI inputs, and the 1.0 ns budget leaves no time of
+# a 1.0 ns period, so their setup is timed only in shift mode. Their hold checks stay. scan_out is gated
+# by scan_en and stays 0 in this mode, so no path reaches it.
 set_false_path -setup -from [get_ports $core_scan_inputs]
-set_false_path -setup -to [get_ports $core_scan_outputs]
 
 # Asynchronous core reset
 # rst_n has no clock outside the block and enters only the reset synchronizer, so its path is

@@ -232,9 +232,11 @@ report_corners "CTS before repair"
 
 # Scan enable left free
 # Shift paths (QN to SI) then get hold repair as well. scan_en itself is a constant in both signed-off
-# modes, so its own paths are left out here.
+# modes, so its own paths are left out here. With scan_en free the chain ends reach scan_out through
+# their gates, whose setup the func budget of 1.0 ns cannot hold and shift mode times instead.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set_false_path -setup -to [get_ports scan_out*]
 
 # Timing repair at both corners
 # The kit's hold buffers (HB*xp67) are barred with the other fractional cells, and are freed here for

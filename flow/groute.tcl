@@ -50,6 +50,7 @@ if {$setup_slack < $setup_limit} {
 # global routes, and a small timing miss with them; the moved cells are rerouted incrementally.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set_false_path -setup -to [get_ports scan_out*]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 if {$setup_slack < 0.0} {
