@@ -79,8 +79,8 @@ mV) against 3%, and no pin is over its slew limit. Failed::
    fail paths: 1 of 20 exceptions match no path in any mode: set_false_path at constraints/func.sdc:69
 
 The exception is the setup false path to ``scan_out``: with ``scan_out`` gated by
-``scan_en``, which ``func`` holds low, no path reaches the port. The commit after
-this layout moves that false path into the flow stages that leave ``scan_en``
+``scan_en``, which ``func`` holds low, no path reaches the port. Commit d5f7591, after
+this layout, moves that false path into the flow stages that leave ``scan_en``
 free; ``make ci`` passed on it (9 of 9, placement and the early sign-off with
 no exceptions miss), but it changes the flow's SDC, so the layout here was not
 rebuilt with it. The ``ir`` and ``electrical`` groups also failed on their

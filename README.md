@@ -53,8 +53,8 @@ timing across a hierarchy does not apply.
 Open, each a row in `signoff/pending`: hold at SS misses by 3.5 ps at the first
 flop of chain 0 (to be mended by a scripted ECO on the routed database); the
 exceptions check fails the func SDC's false path to `scan_out`, which matches no
-path now that `scan_out` is gated by `scan_en` (moved into the flow in the
-commit after a0be846, where `make ci` passes; the full layout has not been
+path now that `scan_out` is gated by `scan_en` (moved into the flow by commit
+d5f7591, where `make ci` passes; the full layout has not been
 rebuilt with it); and the 82.3 ps spread of clk insertion against the project's
 60 ps. The design is not signed off. Four mutant survivors are listed in runs
 and the bench: two performance-only drain mutants and two in the FRAME_ERRORS
