@@ -39,7 +39,7 @@ model, so those figures are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
 | Clock spread at the flops (own) | at most 60 ps | 82.3 ps at SS: missed |
 | Power (workload) | reported | 90.7 mW |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack (hold) and exceptions on the pending list |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on a0be846: slack (hold) and exceptions open |
 
 ## Status
 
@@ -51,12 +51,13 @@ drop and slew. RTL freeze is declared at commit 7aa52a2 with the outline above
 timing across a hierarchy does not apply.
 
 Open, each a row in `signoff/pending`: hold at SS misses by 3.5 ps at the first
-flop of chain 0 (to be mended by a scripted ECO on the routed database); the
-exceptions check fails the func SDC's false path to `scan_out`, which matches no
-path now that `scan_out` is gated by `scan_en` (moved into the flow by commit
-d5f7591, where `make ci` passes; the full layout has not been
-rebuilt with it); and the 82.3 ps spread of clk insertion against the project's
-60 ps. The design is not signed off. Four mutant survivors are listed in runs
+flop of chain 0 (to be mended by a scripted ECO on the routed database), and the
+82.3 ps spread of clk insertion against the project's 60 ps. The sign-off of
+a0be846 also failed the exceptions check on the func SDC's false path to
+`scan_out`, which matches no path once `scan_out` is gated by `scan_en`; commit
+d5f7591 moves that false path into the flow, where `make ci` passes the early
+sign-off, but the full layout has not been rebuilt with it, so it has no pending
+row and the next full pass must show it passing. The design is not signed off. Four mutant survivors are listed in runs
 and the bench: two performance-only drain mutants and two in the FRAME_ERRORS
 carry at 4,095.
 
