@@ -20,7 +20,7 @@ RTL_FILES := $(call design_field,files)
 
 export THREADS BUILD PLATFORM_DIR DESIGN_TOP RTL_FILES
 
-.PHONY: all synth floorplan place cts groute route final gds picture views lef liberty netlist spef sdc \
+.PHONY: all synth floorplan place cts groute route eco final gds picture views lef liberty netlist spef sdc \
   check-floorplan signoff-early signoff-full signoff clean FORCE
 all: final views
 
@@ -30,6 +30,7 @@ place: $(BUILD)/place.odb $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/final.png
@@ -44,7 +45,9 @@ INPUTS_place = $(BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/scan_s
 INPUTS_cts = $(BUILD)/place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl constraints/func.sdc
 INPUTS_groute = $(BUILD)/cts.odb flow/common.tcl flow/timing.tcl flow/groute.tcl constraints/func.sdc
 INPUTS_route = $(BUILD)/groute.odb flow/common.tcl flow/route.tcl constraints/func.sdc
-INPUTS_final = $(BUILD)/route.odb flow/common.tcl flow/timing.tcl flow/final.tcl constraints/func.sdc
+INPUTS_eco = $(BUILD)/route.odb flow/common.tcl flow/timing.tcl flow/eco_timing.tcl flow/eco.tcl \
+  constraints/func.sdc constraints/shift.sdc
+INPUTS_final = $(BUILD)/eco.odb flow/common.tcl flow/timing.tcl flow/final.tcl constraints/func.sdc
 
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(BUILD)
@@ -57,7 +60,8 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.odb
 $(BUILD)/cts.sum: $(BUILD)/place.odb
 $(BUILD)/groute.sum: $(BUILD)/cts.odb
 $(BUILD)/route.sum: $(BUILD)/groute.odb
-$(BUILD)/final.sum: $(BUILD)/route.odb
+$(BUILD)/eco.sum: $(BUILD)/route.odb
+$(BUILD)/final.sum: $(BUILD)/eco.odb
 
 # Stages
 define run_stage
@@ -89,6 +93,14 @@ $(BUILD)/groute.odb: $(BUILD)/groute.sum
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call run_stage,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl,route)
+
+# Hold ECO: the routed timing in each mode, then delay cells on the endpoints under the margin
+ECO_MARGIN ?= 2
+export ECO_MARGIN
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(call run_stage,env ECO_MODE=func $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_func)
+	$(call run_stage,env ECO_MODE=shift $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_shift)
+	$(call run_stage,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl,eco)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)

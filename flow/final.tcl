@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 design_settings {L R SL}

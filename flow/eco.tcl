@@ -1,0 +1,183 @@
+# Hold ECO on the routed database
+#
+# Detailed routing moves clock arrivals and port wires by up to 20 ps from the global-route estimate, so an
+# endpoint that global-route repair left with its margin can miss hold once routed. Each hold endpoint
+# under the ECO margin in either mode (eco_func.txt and eco_shift.txt, from eco_timing.tcl) gets delay
+# cells on its own pin. The cells are legalized with every other cell locked, and only the touched nets and
+# those of the cells beside the new ones are routed again. With no endpoint under the margin the routed
+# database passes through unchanged.
+source [file join [file dirname [info script]] common.tcl]
+
+set margin $::env(ECO_MARGIN)
+set delay_cell HB4xp67_ASAP7_75t_L
+# The delay cell's own delay at its smallest load (ps, kit tables), rounded down, and the setup slack that
+# an endpoint must keep for each cell.
+set cell_delay [dict create ss 45.0 ff 25.0]
+set setup_cost 60.0
+
+read_db $build/route.odb
+design_settings {L R SL}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set block [ord::get_db_block]
+
+# Endpoints
+# Per pin, the worst hold slack of both modes at each corner and the worst setup slack.
+set hold [dict create]
+set setup [dict create]
+foreach mode {func shift} {
+  set file [open $build/eco_$mode.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "eco: unparsed line in eco_$mode.txt: $line"
+    }
+    lassign $line name hold_ss hold_ff setup_ss setup_ff
+    foreach {corner slack} [list ss $hold_ss ff $hold_ff] {
+      if {$slack ne "none" && (![dict exists $hold $name $corner] || $slack < [dict get $hold $name $corner])} {
+        dict set hold $name $corner $slack
+      }
+    }
+    foreach slack [list $setup_ss $setup_ff] {
+      if {$slack ne "none" && (![dict exists $setup $name] || $slack < [dict get $setup $name])} {
+        dict set setup $name $slack
+      }
+    }
+  }
+  close $file
+}
+
+# Cells per pin: enough to lift the worse corner to the margin
+set plan {}
+dict for {name slacks} $hold {
+  if {[string first / $name] < 0} {
+    error "eco: hold endpoint $name is a port, which a delay cell on a pin cannot mend"
+  }
+  set cells 1
+  dict for {corner slack} $slacks {
+    set cells [expr {max($cells, int(ceil(($margin - $slack) / [dict get $cell_delay $corner])))}]
+  }
+  if {[dict exists $setup $name] && [dict get $setup $name] < $cells * $setup_cost + 20.0} {
+    error "eco: $name has [dict get $setup $name] ps of setup slack, too little for $cells delay cells"
+  }
+  lappend plan [list $name $cells]
+  puts "ECO: $name hold [dict get $slacks] setup [expr {[dict exists $setup $name] ? [dict get $setup $name] : "none"}], $cells delay cells"
+}
+puts "ECO: [llength $plan] endpoints to mend"
+
+if {[llength $plan]} {
+  # Routing settings of the global route stage
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M7 0.15
+
+  # Delay cells
+  set placed_status [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_status [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  set touched {}
+  set new_insts {}
+  set index 0
+  foreach item $plan {
+    lassign $item name cells
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "eco: no single pin named $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [[$iterm getNet] getName]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      # The names are given, because insert_buffer crashes while making one of its own.
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      # insert_buffer may add a suffix to the names, so the new cell is found as the pin's driver.
+      set net [$iterm getNet]
+      lappend new_insts [[[$net getFirstOutput] getInst] getName]
+      lappend touched [$net getName]
+      incr index
+    }
+  }
+
+  # Legalization with every other cell locked
+  dict for {name status} $placed_status {
+    set inst [$block findInst $name]
+    if {$status in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $placed_status {
+    set inst [$block findInst $name]
+    if {$status in {PLACED FIRM}} {
+      $inst setPlacementStatus $status
+    }
+  }
+  check_placement -verbose
+
+  # Nets to route again
+  # The touched nets, and the signal nets of every cell within a row of a new cell, whose pin access the
+  # new cell may block. Clock nets keep their wires, so that the tree's arrivals stay as they were.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach name $new_insts {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $row_height}]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set x1 [expr {[$box xMax] + $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          lappend touched [$net getName]
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [llength $new_insts] delay cells, [llength $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+  # Detailed route
+  # A pin that has lost its access stops the router (DRT-1231): that pin's net loses its wires too and the
+  # router runs again, at most three times.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $message -> access_pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $access_pin]]]
+    set net [$iterm getNet]
+    puts "ECO: $access_pin has no access point, [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set drc_file [open $build/eco_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  puts "ECO: $drc_count violations after detailed route"
+  if {$drc_count > 0} {
+    error "eco: $drc_count routing violations"
+  }
+}
+write_db $build/eco.odb

@@ -1,0 +1,68 @@
+# Routed timing for the hold ECO: extraction of the routed database, then the hold endpoints under the
+# ECO's margin in one mode, with their setup slack
+#
+# ECO_MODE names the mode (func or shift) and its constraint file. The func run extracts and writes
+# eco_ss.spef and eco_ff.spef; the shift run reads them. Each run writes eco_MODE.txt, one line per pin:
+#   pin hold_ss hold_ff setup_ss setup_ff
+# with slacks in ps. The database is not written, since extraction drops the router's patches from it.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set mode $::env(ECO_MODE)
+set margin $::env(ECO_MARGIN)
+read_db $build/route.odb
+design_settings {L R SL}
+
+# Parasitics
+# The same extraction as the final stage. The constraints are read after the parasitics, so that the port
+# budgets take their reference register from the routed clock tree.
+if {$mode eq "func"} {
+  set rules $platform/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $rules
+  foreach corner {ss ff} {
+    write_spef $build/eco_$corner.spef
+  }
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+report_corners "ECO $mode"
+
+# Hold endpoints under the margin at either corner
+set pins [dict create]
+foreach corner {ss ff} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $pins $name $corner] || $slack < [dict get $pins $name $corner]} {
+      dict set pins $name $corner $slack
+    }
+  }
+}
+
+# Both slacks of each pin, and its setup slack
+set out [open $build/eco_$mode.txt.new w]
+dict for {name slacks} $pins {
+  set line [list $name]
+  foreach corner {ss ff} {
+    if {[dict exists $slacks $corner]} {
+      lappend line [format %.2f [dict get $slacks $corner]]
+    } else {
+      set path_end [find_timing_paths -path_delay min -scenes $corner -to $name]
+      lappend line [expr {[llength $path_end] ? [format %.2f [get_property $path_end slack]] : "none"}]
+    }
+  }
+  foreach corner {ss ff} {
+    set path_end [find_timing_paths -path_delay max -scenes $corner -to $name]
+    lappend line [expr {[llength $path_end] ? [format %.2f [get_property $path_end slack]] : "none"}]
+  }
+  puts $out [join $line " "]
+}
+close $out
+file rename -force $build/eco_$mode.txt.new $build/eco_$mode.txt
+puts "ECO $mode: [dict size $pins] hold endpoints under $margin ps"
