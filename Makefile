@@ -95,12 +95,24 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call run_stage,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl,route)
 
 # Hold ECO: the routed timing in each mode, then delay cells on the endpoints under the margin
+# The router can stop on an untouched pin that has lost its access (DRT-1231). That pin's net is then
+# routed again as well, in a new attempt from the routed database.
 ECO_MARGIN ?= 2
 export ECO_MARGIN
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(call run_stage,env ECO_MODE=func $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_func)
 	$(call run_stage,env ECO_MODE=shift $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_shift)
-	$(call run_stage,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl,eco)
+	@rm -f $(BUILD)/eco_access.txt
+	@for attempt in 1 2 3 4; do \
+	  if env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl \
+	      > $(BUILD)/eco_$$attempt.log 2>&1; then \
+	    cp $(BUILD)/eco_$$attempt.log $(BUILD)/eco.log; echo "eco: attempt $$attempt routed"; exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/eco_$$attempt.log); \
+	  if [ -z "$$pins" ]; then tail -n 30 $(BUILD)/eco_$$attempt.log >&2; echo "error: eco failed, see $(BUILD)/eco_$$attempt.log" >&2; exit 1; fi; \
+	  echo "eco: attempt $$attempt stopped on a pin without access: $$pins"; \
+	  echo "$$pins" >> $(BUILD)/eco_access.txt; \
+	done; echo "error: eco did not route in 4 attempts" >&2; exit 1
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)

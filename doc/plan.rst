@@ -829,6 +829,19 @@ arrives 240 ps after the macro clock, and inputs need 55 ps of setup and of
 hold. Every read data bus is captured in flops before any arithmetic, and
 figures that rest on this model are estimates.
 
+Hold is repaired with a 15 ps margin after the clock tree and a 10 ps margin on
+the global routes. Detailed routing still moves a clock arrival or a long port
+wire by up to 20 ps against the global-route estimate, so the flow extracts the
+routed database and times both modes at both corners. A hold endpoint under
+2 ps is mended in place where it can be: the cell that drives it takes its RVT
+twin, which has the same footprint and pins, so no wire changes. Where that is
+not enough, delay cells (``HB4xp67``) go on the endpoint's pin, legalized with
+every other cell locked, and only their nets and the signal nets of the cells
+beside them are routed again. In ``shift``, OpenSTA passes no clock edge through
+a clock gate whose ``SE`` is held at 1, so the flow's own shift timing leaves the
+gated registers out; the ``func`` timing covers them, with the same clock
+arrivals, scan port budgets and ``SI`` checks.
+
 Timing budget
 =============
 

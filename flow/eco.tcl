@@ -2,11 +2,14 @@
 #
 # Detailed routing moves clock arrivals and port wires by up to 20 ps from the global-route estimate, so an
 # endpoint that global-route repair left with its margin can miss hold once routed. Each hold endpoint
-# under the ECO margin in either mode (eco_func.txt and eco_shift.txt, from eco_timing.tcl) gets delay
-# cells on its own pin. The cells are legalized with every other cell locked, and only the touched nets and
-# those of the cells beside the new ones are routed again. With no endpoint under the margin the routed
-# database passes through unchanged.
+# under the ECO margin in either mode (eco_func.txt and eco_shift.txt, from eco_timing.tcl) is mended in
+# place where it can be: the cell that drives its net takes its RVT twin, which has the same footprint and
+# pins, so no wire changes. An endpoint that the swap does not lift to the margin gets delay cells on its
+# own pin instead, legalized with every other cell locked, and only the touched nets and those of the cells
+# beside the new ones are routed again. With no endpoint under the margin the routed database passes
+# through unchanged.
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 set margin $::env(ECO_MARGIN)
 set delay_cell HB4xp67_ASAP7_75t_L
@@ -47,6 +50,60 @@ foreach mode {func shift} {
   }
   close $file
 }
+
+# Routed timing in func, which times every register (see eco_timing.tcl)
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set setup_before [sta::worst_slack -max]
+
+proc hold_slack {name corner} {
+  set path_end [find_timing_paths -path_delay min -scenes $corner -to [get_pins $name]]
+  return [expr {[llength $path_end] ? [get_property $path_end slack] : 1e9}]
+}
+
+# Flavour swaps
+# The driver's RVT twin is slower by about a quarter. The swap stands if both corners reach the margin and
+# setup is no worse anywhere than before.
+set swapped {}
+dict for {name slacks} $hold {
+  if {[string first / $name] < 0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin_name]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $twin
+  set after [dict create ss [hold_slack $name ss] ff [hold_slack $name ff]]
+  set setup_after [sta::worst_slack -max]
+  if {[dict get $after ss] >= $margin && [dict get $after ff] >= $margin && $setup_after >= min($setup_before, 0.0)} {
+    puts [format "ECO: %s %s to %s, hold ss %.2f ff %.2f ps, setup WNS %.1f ps" $name [$inst getName] \
+      $twin_name [dict get $after ss] [dict get $after ff] $setup_after]
+    lappend swapped $name
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts [format "ECO: %s swap of %s undone, hold ss %.2f ff %.2f ps, setup WNS %.1f ps" $name \
+      [$inst getName] [dict get $after ss] [dict get $after ff] $setup_after]
+  }
+}
+foreach name $swapped {
+  dict unset hold $name
+}
+puts "ECO: [llength $swapped] endpoints mended by flavour swaps"
+report_corners "ECO after swaps"
 
 # Cells per pin: enough to lift the worse corner to the margin
 set plan {}
@@ -144,6 +201,24 @@ if {[llength $plan]} {
       }
     }
   }
+
+  # A pin that lost its access in an earlier attempt (DRT-1231, listed in eco_access.txt) has its net routed
+  # again as well.
+  if {[file exists $build/eco_access.txt]} {
+    set file [open $build/eco_access.txt]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      set pin [get_pins [string map {\\ {}} $line]]
+      if {[llength $pin] != 1} {
+        error "eco: no single pin named $line in eco_access.txt"
+      }
+      lappend touched [[[sta::sta_to_db_pin $pin] getNet] getName]
+      puts "ECO: $line had no access point, its net is routed again"
+    }
+    close $file
+  }
   set touched [lsort -unique $touched]
   foreach name $touched {
     set net [$block findNet $name]
@@ -155,23 +230,8 @@ if {[llength $plan]} {
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
   # Detailed route
-  # A pin that has lost its access stops the router (DRT-1231): that pin's net loses its wires too and the
-  # router runs again, at most three times.
   set_routing_layers -signal M2-M7 -clock M4-M7
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $message -> access_pin]} {
-      error "eco: detailed route failed: $message"
-    }
-    set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $access_pin]]]
-    set net [$iterm getNet]
-    puts "ECO: $access_pin has no access point, [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
   set drc_file [open $build/eco_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
   close $drc_file

@@ -5,6 +5,9 @@
 # eco_ss.spef and eco_ff.spef; the shift run reads them. Each run writes eco_MODE.txt, one line per pin:
 #   pin hold_ss hold_ff setup_ss setup_ff
 # with slacks in ps. The database is not written, since extraction drops the router's patches from it.
+# In shift, OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so only the ungated
+# registers are timed there. The func run times every register, SI pins included, with the same clock
+# arrivals and scan port budgets.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
