@@ -111,3 +111,12 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,077 (final)
+   * - `Third full pass, hold ECO <08_hold_eco.rst>`_
+     - b9f026a
+     - GDS and sign-off (SIGNOFF PASS)
+     - +8.6 (sign-off SS)
+     - 0
+     - +7.4 (sign-off FF)
+     - 0
+     - 0
+     - 15,077 (final)

@@ -8,8 +8,8 @@ carambola_ipa,cell_area_um2,12533.7
 carambola_ipa,core_area_um2,25655.2
 carambola_ipa,die_area_um2,27098.3
 carambola_ipa,excepted_endpoints,851
-carambola_ipa,exceptions,20
-carambola_ipa,hold_slack_ns,-0.003481
+carambola_ipa,exceptions,19
+carambola_ipa,hold_slack_ns,0.00737
 carambola_ipa,lane_cycles_per_tile,4224
 carambola_ipa,max_delays_ns,13
 carambola_ipa,period_ns,1

@@ -12,7 +12,7 @@ and counters. The block is one flat hard macro, `carambola_ipa`, on ASAP7 at
 
 ![Routed layout](runs/final.png)
 
-The picture shows the routed block (commit a0be846, 4 lanes): M5 signal wires
+The picture shows the routed block (commit b9f026a, 4 lanes): M5 signal wires
 in green, the M7 supply straps every 7.2 um in violet, the M8 straps across,
 the tile input pins on the north edge, the candidate pins on the east edge and
 the scan pins on the west edge. The eight bank macros stand in four facing pairs
@@ -21,15 +21,16 @@ along the south edge, with the merge pair in the south-east corner.
 ## Targets and results
 
 Figures come from `signoff run` and the project's own checks on the layout of
-commit a0be846 ([second full pass](runs/07_second_full_pass.rst),
-runs/signoff.csv). Macro paths, power and IR drop use the typical-only macro
+commit b9f026a ([third full pass](runs/08_hold_eco.rst), runs/signoff.csv).
+The layout is that of commit a0be846 with one port buffer swapped to its RVT
+twin by the hold ECO. Macro paths, power and IR drop use the typical-only macro
 model, so those figures are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
 | Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056; 143 (167 worst) |
 | Setup, func and shift, SS/TT/FF | met | met: +8.6 ps (SS, func) |
-| Hold, func and shift, SS/TT/FF | met | missed at SS by 3.5 ps at one endpoint (scan_in[0]); +3.7 ps at FF |
+| Hold, func and shift, SS/TT/FF | met | met: +7.4 ps (FF), +10.3 ps (SS) |
 | Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass |
 | Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% |
 | Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 1.02%, 98.83% |
@@ -39,27 +40,31 @@ model, so those figures are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
 | Clock spread at the flops (own) | at most 60 ps | 82.3 ps at SS: missed |
 | Power (workload) | reported | 90.7 mW |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on a0be846: slack (hold) and exceptions open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on b9f026a (28 checks) |
 
 ## Status
 
 Closed: specification, model, RTL, bench (twelve runs, coverage 100% lines and
 99.7% branches with no exclusions, mutant bars met), constraints for `func` and
 `shift`, the flow to a routed GDS with views (`make final views`), static IR
-drop and slew. RTL freeze is declared at commit 7aa52a2 with the outline above
-(Carambola-IPA specification, RTL freeze). The block is one level, so flat
-timing across a hierarchy does not apply.
+drop, slew, and setup and hold in both modes at every corner. RTL freeze is
+declared at commit 7aa52a2 with the outline above (Carambola-IPA
+specification, RTL freeze). The block is one level, so flat timing across a
+hierarchy does not apply.
 
-Open, each a row in `signoff/pending`: hold at SS misses by 3.5 ps at the first
-flop of chain 0 (to be mended by a scripted ECO on the routed database), and the
-82.3 ps spread of clk insertion against the project's 60 ps. The sign-off of
-a0be846 also failed the exceptions check on the func SDC's false path to
-`scan_out`, which matches no path once `scan_out` is gated by `scan_en`; commit
-d5f7591 moves that false path into the flow, where `make ci` passes the early
-sign-off, but the full layout has not been rebuilt with it, so it has no pending
-row and the next full pass must show it passing. The design is not signed off. Four mutant survivors are listed in runs
-and the bench: two performance-only drain mutants and two in the FRAME_ERRORS
-carry at 4,095.
+`signoff run` gives SIGNOFF PASS on the layout of b9f026a. One of the
+project's own targets is missed and stands in `signoff/pending`: the spread of
+clk insertion at the flops is 82.3 ps at SS against the project's 60 ps.
+Because that check fails, the design is not signed off. A trial that delays the
+earliest clock gates brought the spread to 56.2 ps after the clock tree
+(estimate), but it has not been routed and is not in the flow.
+
+Known weaknesses: the hold ECO mends in place by swapping a driver to its RVT
+twin, and its fallback, delay cells with incremental routing, stalled in
+detailed routing on this layout with about 2,200 spacing violations at clock
+pins away from the edit (runs/08). Four mutant survivors are listed in runs and
+the bench: two performance-only drain mutants and two in the FRAME_ERRORS carry
+at 4,095. CI figures and the full pass's figures come from b9f026a.
 
 ## Tools
 
@@ -83,7 +88,7 @@ simulation through all 48 scan chains), and `signoff run --early` on the
 placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make groute`, `make route`, `make final`, `make views`, `make signoff` (each stage saves
+`make groute`, `make route`, `make eco` (the hold ECO on the routed database), `make final`, `make views`, `make signoff` (each stage saves
 its database in `build/flow/` and runs again only when the content of its
 inputs changes), `make check-floorplan`, `make own-checks` (scan shift,
 reset simulation, shares, and skew and insertion delay after the clock tree),
