@@ -90,13 +90,24 @@ pin of every gate whose earliest flop arrives more than 25 ps before the mean
    CTS final clk (trial):     insertion at ss min 339.6 mean 369.1 max 395.8 ps, spread 56.2 ps
    Global route after repair ss (trial): setup WNS -0.2 ps, hold WNS 13.4 ps
 
-Routing adds about 8 ps to the spread (74.1 ps after the tree, 82.3 ps routed),
-so the trial is not yet enough at the routed stage, and its setup at global
-route is 0.7 ps worse. It was not routed in this pass and is not in the flow.
+The trial was then routed and finished in a build of its own, with the same
+flow from global route on (detailed route 5,164 s, no violations; the ECO found
+no hold endpoint under its margin). The flow's own figures on its routed
+database (estimates)::
+
+   Routed clk (this run):  insertion at ss min 299.0 mean 348.5 max 381.3 ps, spread 82.3 ps
+   Routed clk (trial):     insertion at ss min 315.3 mean 346.9 max 379.4 ps, spread 64.1 ps
+   Routed ss (trial): setup WNS 9.0 ps, hold WNS 6.1 ps; ff: hold WNS 3.0 ps
+
+The trial takes 18 ps off the spread at no cost in timing, but it still misses
+60 ps by about 4 ps, so it was neither signed off nor put in the flow. Its two ends
+now lie 32 ps either side of the mean, so the late end, in small clock gates,
+has to come in as well.
 
 Open
 ====
 
-- Clock spread (own check), 82.3 ps against 60 ps.
+- Clock spread (own check), 82.3 ps against 60 ps; 64.1 ps with the routed
+  trial.
 - The ECO's delay cell fallback stalls in detailed routing on spacing at
   clock-net pins away from the edit.

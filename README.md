@@ -56,15 +56,16 @@ hierarchy does not apply.
 project's own targets is missed and stands in `signoff/pending`: the spread of
 clk insertion at the flops is 82.3 ps at SS against the project's 60 ps.
 Because that check fails, the design is not signed off. A trial that delays the
-earliest clock gates brought the spread to 56.2 ps after the clock tree
-(estimate), but it has not been routed and is not in the flow.
+earliest clock gates brought the routed spread to 64.1 ps with setup and hold
+met (flow estimates), still over the target, so it is not in the flow
+(runs/08).
 
 Known weaknesses: the hold ECO mends in place by swapping a driver to its RVT
 twin, and its fallback, delay cells with incremental routing, stalled in
 detailed routing on this layout with about 2,200 spacing violations at clock
 pins away from the edit (runs/08). Four mutant survivors are listed in runs and
 the bench: two performance-only drain mutants and two in the FRAME_ERRORS carry
-at 4,095. CI figures and the full pass's figures come from b9f026a.
+at 4,095. The full pass's figures come from b9f026a.
 
 ## Tools
 
