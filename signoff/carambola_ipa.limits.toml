@@ -81,3 +81,7 @@ max = 4800
 [[goal]]
 figure = "bench_tile_end_cycles"
 max = 192
+
+[[goal]]
+figure = "die_area_um2"
+max = 27100
