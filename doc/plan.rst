@@ -708,6 +708,12 @@ starting utilization is 47.9%. A later change to the RTL or the outline needs a
 reason from a report, a review or a failing test, and is recorded in the design
 review.
 
+The floorplan stage sets these figures as they stand and no longer derives them
+from the synthesized cell area, so a netlist change (an ECO, a synthesis
+setting, a new tool version) cannot move the outline. The floorplan check holds
+the placed layout to exactly this die and core and prints the starting
+utilization that follows from the netlist at hand.
+
 Macros
 ------
 

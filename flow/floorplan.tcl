@@ -25,9 +25,8 @@ proc microns {dbu} {
 }
 
 # Outline
-# The core holds the synthesized cells and the macros at 48%, and the die is 1.6 wide to 1 high with a
-# margin of eight rows all round. Eight rows (2.16 um) is the first row boundary on the M4 track pitch,
-# so macros flush with the core edge have their pins on M4 tracks.
+# The outline is frozen at RTL freeze: a core of 203.904 x 125.820 um (466 rows) inside a die of
+# 208.224 x 130.140 um, with a margin of eight rows (2.16 um) all round. Its derivation is in the plan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,31 +38,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.48
-set aspect 1.6
 set margin 2.16
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / (2.0 * $row_height)) * 2.0 * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
+set core_width 203.904
+set core_height 125.820
 set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 
-puts [format "Outline: cells %.1f um2 + macros %.1f um2 = %.1f um2, at %.0f%% a core of %.1f um2" \
-  $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $utilization}] $core_target]
-puts [format "Outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, aspect %.4f, utilization %.2f%%" \
-  $core_width $core_height [expr {round($core_height / $row_height)}] $die_width $die_height \
-  [expr {$die_width / $die_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, aspect %.4f" \
+  $core_width $core_height [expr {round($core_height / 0.27)}] $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "Outline: cells %.1f um2 + macros %.1f um2 = %.1f um2, starting utilization %.2f%%" \
+  $cell_area $macro_area [expr {$cell_area + $macro_area}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -94,6 +84,7 @@ set macro_width [microns [[[$block findInst [lindex $banks 0]] getMaster] getWid
 set channel 14.0
 set pair_width [expr {2.0 * $macro_width + $channel}]
 set band_spare [expr {$core_width - 5.0 * $pair_width}]
+set site_width 0.054
 set ahb_region [expr {round($band_spare / 2.0 / $site_width) * $site_width}]
 set merge_gap [expr {$band_spare - $ahb_region}]
 puts [format "Macro band: 5 pairs of %.2f um (%.2f + %.1f channel + %.2f), AHB region %.2f um, gap %.2f um" \

@@ -36,9 +36,21 @@ set core_y1 [um [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # Outline
+# Frozen at RTL freeze: die 208.224 x 130.140 um, core 203.904 x 125.820 um at (2.16, 2.16).
+set frozen_die {0.0 0.0 208.224 130.140}
+set frozen_core {2.16 2.16 206.064 127.98}
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+set exact 1
+foreach actual [concat $die_box $core_box] wanted [concat $frozen_die $frozen_core] {
+  if {abs($actual - $wanted) > 0.0005} {
+    set exact 0
+  }
+}
+result $exact outline_frozen [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f) (frozen 208.224 x 130.140, 203.904 x 125.820 at (2.160, 2.160))" \
+  [um [$die dx]] [um [$die dy]] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-result [expr {abs($aspect - 1.6) < 0.002}] outline_aspect [format "die %.3f x %.3f um, %.4f to 1 (1.6 wanted)" \
-  [um [$die dx]] [um [$die dy]] $aspect]
+result [expr {abs($aspect - 1.6) < 0.002}] outline_aspect [format "die %.4f to 1 (1.6 wanted)" $aspect]
 
 # Starting utilization
 # Synthesized cells plus macros over the core, from the synthesis report's cell areas and the macros' LEF.

@@ -26,6 +26,9 @@ floorplan_fault() {
     echo "the floorplan check passed a bad floorplan"
     return 1
   fi
+  for name in outline_frozen macro_orientation; do
+    grep -q "^FAIL $name:" build/flow/bad_check.log || { echo "the floorplan check missed $name"; return 1; }
+  done
   grep -c '^FAIL' build/flow/bad_check.log
 }
 
