@@ -130,11 +130,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd top=$(DESIGN_TOP) -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd out=$@,gds)
 
 $(BUILD)/final.png: $(BUILD)/final.def flow/image.py
-	klayout -zz -r flow/image.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd out=$@ -rd outlines=0
+	klayout -zz -r flow/image.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd out=$@
 
 # Committed picture of the routed layout (runs/final.png)
 runs/final.png: $(BUILD)/final.def flow/image.py
-	klayout -zz -r flow/image.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd out=$@ -rd width=800 -rd height=500 -rd outlines=0
+	klayout -zz -r flow/image.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd out=$@ -rd width=800 -rd height=500
 
 # Hand-off views
 VIEWS ?= $(BUILD)/views
