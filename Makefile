@@ -139,13 +139,19 @@ runs/final.png: $(BUILD)/final.def flow/image.py
 # Hand-off views
 VIEWS ?= $(BUILD)/views
 export VIEWS
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
-views: lef liberty netlist spef sdc
+views: $(VIEW_FILES) check-views
 lef: $(VIEWS)/$(DESIGN_TOP).lef
 liberty: $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib
 netlist: $(VIEWS)/$(DESIGN_TOP).v
 spef: $(VIEWS)/$(DESIGN_TOP)_ss.spef $(VIEWS)/$(DESIGN_TOP)_ff.spef
-sdc: $(VIEWS)/$(DESIGN_TOP).sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
+sdc: $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
+
+# The views folder holds its own copy of the stream, so it can be handed over as it is.
+$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
@@ -168,16 +174,36 @@ $(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD)/final_%.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_TOP).sdc: $(BUILD)/final.sdc
+# Each mode's constraints are read on the routed block and written out again, with the port budgets'
+# reference registers and every list resolved, so the view needs no script of the flow or of sign-off.
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(BUILD)/final.odb $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef \
+    flow/common.tcl flow/sdc_view.tcl
 	@mkdir -p $(VIEWS)
-	cp $< $@
-
-# Shift mode is not applied in the flow, so its view is the committed constraint file.
-$(VIEWS)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+	MODE=$* $(OPENROAD) -no_init -exit -threads $(THREADS) flow/sdc_view.tcl > $(VIEWS)/sdc_view_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/sdc_view_$*.log >&2; exit 1; }
 
 # Checks
+# The views check reads every view back against the final netlist. Its fault test gives it an abstract
+# without hsel and with cand_valid on M6, and the committed shift constraints with a pin that does not
+# exist, and must see each fault.
+.PHONY: check-views check-views-fault
+
+check-views: $(VIEW_FILES)
+	THREADS=$(CHECK_THREADS) scripts/check_views.sh
+
+check-views-fault: $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEWS)/$(DESIGN_TOP)_ff.lib
+	@mkdir -p $(VIEWS)/fault
+	sed -e '/^  PIN hsel$$/,/^  END hsel$$/d' -e '/^  PIN cand_valid$$/,/^  END cand_valid$$/s/LAYER M4 ;/LAYER M6 ;/' \
+	  $(VIEWS)/$(DESIGN_TOP).lef > $(VIEWS)/fault/bad.lef
+	{ cat constraints/shift.sdc; echo 'set_false_path -hold -to [get_pins {u_missing/D}]'; } > $(VIEWS)/fault/bad.sdc
+	@if CHECK_LEF=$(VIEWS)/fault/bad.lef CHECK_SDC=$(VIEWS)/fault/bad.sdc VIEWS_CHECK_PARTS="ports shift" \
+	    VIEWS_CHECK_FOLDER=$(VIEWS)/fault THREADS=$(CHECK_THREADS) scripts/check_views.sh > $(VIEWS)/fault/check.log 2>&1; then \
+	  echo "error: the views check passed bad views, see $(VIEWS)/fault/check.log" >&2; exit 1; \
+	fi; \
+	for name in lef_ports lef_pin_sides sdc_shift_text sdc_shift_read; do \
+	  grep "^FAIL $$name" $(VIEWS)/fault/check.log || { echo "error: the views check missed $$name" >&2; exit 1; }; \
+	done
+
 check-floorplan:
 	CHECK_DB=$(BUILD)/place.odb CHECK_SYNTH_REPORT=$(BUILD)/synth_stat.rpt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl

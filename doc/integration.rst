@@ -134,17 +134,57 @@ and is 0 otherwise, also just after reset.
 Views
 =====
 
-The hand-off has the GDS, an abstract LEF, Liberty views, the netlist, SPEF and
-the SDC of each mode.
+``make views`` writes the hand-off views into ``build/flow/views/`` from the
+final database and reads them back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``carambola_ipa.gds``
+     - Routed layout, with the register files as empty cells
+   * - ``carambola_ipa.lef``
+     - Abstract: outline, pins, obstructions
+   * - ``carambola_ipa_ss.lib``, ``carambola_ipa_ff.lib``
+     - Timing models at the slow and the fast corner, mode ``func``
+   * - ``carambola_ipa.v``
+     - Final netlist, with the scan chains stitched
+   * - ``carambola_ipa_ss.spef``, ``carambola_ipa_ff.spef``
+     - Extracted parasitics of the final netlist
+   * - ``carambola_ipa_func.sdc``, ``carambola_ipa_shift.sdc``
+     - Constraints of each mode, for timing the block on its own
 
 The abstract LEF gives the outline, every signal pin with its layer and
-position, the VDD and VSS pins on the M9 straps, and obstructions over the
-whole block on the layers below.
+position, the VDD and VSS pins on the M8 and M9 straps, and obstructions over
+the whole outline on M1 to M9, so the parent reaches the block only at its
+pins.
 
 The Liberty views model the block at its ports: setup and hold of each input
 against its clock, clock-to-output of each output, pin capacitances and the
 clock insertion delay. They are written from the routed block with extracted
 parasitics at two corners, slow (SS, 0.63 V, 100 C) for setup and fast (FF,
-0.77 V, 0 C) for hold, in mode ``func``. The SRAM macros have only a typical
-Liberty view, which sign-off derates by 10%, so the figures of paths through a
-macro are estimates.
+0.77 V, 0 C) for hold, in mode ``func``, each in a session with only its own
+corner loaded. VDD and VSS are supply pins (``pg_pin``). The inputs are
+modelled without a driving cell, because the parent's own driver times that
+part of the path. ``scan_en`` has no arc, since ``func`` holds it at 0. The
+SRAM macros have only a typical Liberty view, which sign-off derates by 10%,
+so the figures of paths through a macro are estimates.
+
+The SDC views are the committed constraints of each mode, read on the routed
+block with its extracted parasitics and written out as plain SDC. Every port
+delay counts from the clock pin of a named register inside the block
+(``-reference_pin``), the one nearest the mean clock arrival at both corners.
+They serve to time the block with its netlist and SPEF. At the parent the
+Liberty view stands for the block, and the budgets in the table above apply.
+
+The read-back (``make check-views``, run by ``make views``) fails when a view
+is missing or empty, when the LEF or a Liberty view lacks a port of the
+netlist or has one more, when a LEF pin is on another edge or layer than the
+floorplan gives its interface, when the LEF lacks VDD or VSS on M8 and M9 or
+the obstruction of M1 to M7, and when an SDC view holds anything but plain SDC
+commands or gives a warning as it is read on the final netlist.
+``make check-views-fault`` feeds it an abstract without ``hsel`` and with
+``cand_valid`` on M6, and the shift constraints as committed, and passes only
+when the read-back fails on all three.

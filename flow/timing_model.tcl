@@ -26,3 +26,23 @@ read_spef $build/final_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEWS)/${top}_$corner.lib
+
+# Supply pins
+# write_timing_model lists VDD and VSS as plain inputs. They are turned into pg_pins, as in the kit's
+# cell libraries, so that the parent reads them as supplies and not as unconnected inputs.
+set file $::env(VIEWS)/${top}_$corner.lib
+set channel [open $file]
+set text [read $channel]
+close $channel
+set edits 0
+foreach {name type} {VDD primary_power VSS primary_ground} {
+  incr edits [regsub "pin\\(\"$name\"\\) \{\[^\}\]*\}" $text \
+    "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}" text]
+}
+incr edits [regsub {nom_voltage\s*:\s*([0-9.]+);} $text "&\n  voltage_map (VDD, \\1);\n  voltage_map (VSS, 0);" text]
+if {$edits != 3} {
+  error "timing model: $file has not exactly one VDD pin, VSS pin and nominal voltage"
+}
+set channel [open $file w]
+puts -nonewline $channel $text
+close $channel

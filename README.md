@@ -91,7 +91,8 @@ placed database.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco` (the hold ECO on the routed database), `make final`, `make views`, `make signoff` (each stage saves
 its database in `build/flow/` and runs again only when the content of its
-inputs changes), `make check-floorplan`, `make own-checks` (scan shift,
+inputs changes), `make check-views` (the read-back of the hand-off views, also run by `make views`),
+`make check-views-fault`, `make check-floorplan`, `make own-checks` (scan shift,
 reset simulation, shares, and skew and insertion delay after the clock tree),
 `make signoff-early`, and
 `tb/run_bench.sh [test]` for quick bench runs. `python3 model/gen_cases.py`
