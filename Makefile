@@ -20,7 +20,7 @@ RTL_FILES := $(call design_field,files)
 
 export THREADS BUILD PLATFORM_DIR DESIGN_TOP RTL_FILES
 
-.PHONY: all synth floorplan place cts groute route eco final gds picture views lef liberty netlist spef sdc \
+.PHONY: integration-figures all synth floorplan place cts groute route eco final gds picture views lef liberty netlist spef sdc \
   check-floorplan signoff-early signoff-full signoff clean FORCE
 all: final views
 
@@ -204,8 +204,9 @@ check-views-fault: $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/
 	  grep "^FAIL $$name" $(VIEWS)/fault/check.log || { echo "error: the views check missed $$name" >&2; exit 1; }; \
 	done
 
+FLOORPLAN_DB ?= $(BUILD)/place.odb
 check-floorplan:
-	CHECK_DB=$(BUILD)/place.odb CHECK_SYNTH_REPORT=$(BUILD)/synth_stat.rpt \
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_SYNTH_REPORT=$(BUILD)/synth_stat.rpt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 signoff-full:
@@ -219,12 +220,25 @@ runs/place.png: $(BUILD)/place.odb flow/image.py
 	klayout -zz -r flow/image.py -rd placed=$(BUILD)/place.def -rd lefs="$(KIT_LEFS)" -rd out=$@ -rd width=800 -rd height=500
 
 # Full sign-off: every stage and view, the sign-off command, then the project's own checks on the final layout
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
-	signoff run signoff/carambola_ipa.toml --out build/signoff-full || status=1; \
+	signoff run signoff/carambola_ipa.toml $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DB=$(BUILD)/final.odb SHARES_DB=$(BUILD)/final.odb \
-	  CLOCK_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/final.v RESET_MODELS=build/checks/scan/physical.v || status=1; \
+	  CLOCK_DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/final.v \
+	  RESET_MODELS=build/checks/scan/physical.v || status=1; \
+	$(MAKE) --no-print-directory integration-figures || status=1; \
 	exit $$status
+
+# Pin groups and the scan_en settling time of the final layout, quoted in the integration notes
+integration-figures:
+	@mkdir -p build/checks/integration
+	PINS_DB=$(BUILD)/final.odb $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/pin_groups.tcl \
+	  > build/checks/integration/pins.log 2>&1 || { tail -n 5 build/checks/integration/pins.log; exit 1; }
+	SETTLE_DB=$(BUILD)/final.odb SETTLE_SPEF=$(BUILD)/final_ss.spef $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+	  scripts/scan_en_settle.tcl > build/checks/integration/scan_en.log 2>&1 || { tail -n 5 build/checks/integration/scan_en.log; exit 1; }
+	grep -E '^(PINS|SUPPLY|SETTLE|BUDGET|SINKS|scan_en tree)' build/checks/integration/pins.log build/checks/integration/scan_en.log
 
 # Checks on every landing
 ci:
@@ -240,7 +254,7 @@ SCAN_DB ?= $(BUILD)/place.odb
 RESET_NETLIST ?= $(BUILD)/synth.v
 SHARES_DB ?= $(BUILD)/place.odb
 CLOCK_DB ?= $(BUILD)/cts.odb
-OWN_CHECKS = check-scan check-reset check-shares check-clock
+OWN_CHECKS = check-floorplan check-scan check-reset check-shares check-clock
 
 .PHONY: $(OWN_CHECKS) own-checks
 

@@ -827,8 +827,16 @@ and every clock gate is open. Setup is checked at SS, 0.63 V, 100 C, with 5%
 OCV, and hold at SS and FF.
 
 Every register group with a load enable is clocked through
-``ipa_clock_gate``, the kit's ICG with ``SE`` on ``scan_en``. The clock tree
-reaches the macro clock pins about 40 ps ahead of the flops that drive them, so
+``ipa_clock_gate``, the kit's ICG with ``SE`` on ``scan_en``. The tree
+builder balances the subtree below each clock gate, but not the gates against
+each other: on this block it left the flops of the bank 0 and 1 write gates 30
+to 46 ps before the mean, and the small gates (3 to 24 flops behind their own
+BUFx16f root) 15 to 25 ps after it, a spread of 68 to 82 ps against the 60 ps
+target. After the tree is built, the flow therefore takes the delay from each
+gate's clock pin to its flops as fixed, and moves the clock pin of every gate
+whose flops stray more than 15 ps from the mean to the ungated tree net within
+40 um whose arrival brings them closest to the mean. Tree buffers left without
+a load are removed. The clock tree reaches the macro clock pins about 40 ps ahead of the flops that drive them, so
 that input hold at the macros needs few delay cells in the channels. The macro
 Liberty has only a typical view, so sign-off derates it by 10%. Read data then
 arrives 240 ps after the macro clock, and inputs need 55 ps of setup and of

@@ -59,6 +59,9 @@ set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed_area [expr {$placed_area + $area}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -83,7 +86,7 @@ if {[file exists $synth_report]} {
   result 0 starting_utilization "no synthesis report at $synth_report"
 }
 set now [expr {100.0 * $placed_area / $core_area}]
-result [expr {$now >= 47.5 && $now <= 65.0}] placed_utilization [format "%.2f%% with taps, scan and repair (47.5%% to 65%%)" $now]
+result [expr {$now >= 47.5 && $now <= 65.0}] placed_utilization [format "%.2f%% with taps, scan and repair, no filler or decap (47.5%% to 65%%)" $now]
 
 # Macros
 set macros {}
