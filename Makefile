@@ -98,7 +98,8 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 # The router can stop on an untouched pin that has lost its access (DRT-1231). That pin's net is then
 # routed again as well, in a new attempt from the routed database.
 ECO_MARGIN ?= 2
-export ECO_MARGIN
+ECO_SWAPS ?= 1
+export ECO_MARGIN ECO_SWAPS
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(call run_stage,env ECO_MODE=func $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_func)
 	$(call run_stage,env ECO_MODE=shift $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_shift)

@@ -67,10 +67,11 @@ proc hold_slack {name corner} {
 
 # Flavour swaps
 # The driver's RVT twin is slower by about a quarter. The swap stands if both corners reach the margin and
-# setup is no worse anywhere than before.
+# setup is no worse anywhere than before. ECO_SWAPS=0 leaves every driver as it is, so that the delay cell
+# path can be tried on an endpoint that a swap would mend.
 set swapped {}
 dict for {name slacks} $hold {
-  if {[string first / $name] < 0} {
+  if {!$::env(ECO_SWAPS) || [string first / $name] < 0} {
     continue
   }
   set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
@@ -229,9 +230,26 @@ if {[llength $plan]} {
   puts "ECO: [llength $new_insts] delay cells, [llength $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
+  # Clock rules
+  # The router reads routed wires back without the taper they had at the pins, so the clock rule's double
+  # spacing gives about 2,200 violations to the rails at kept clock pins, which later passes leave in place.
+  # The rule is lifted from every net that keeps its wires for this route and put back afterwards.
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO: clock rule lifted from [dict size $rules] routed nets"
+
   # Detailed route
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
   set drc_file [open $build/eco_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
   close $drc_file
