@@ -115,6 +115,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	  echo "$$pins" >> $(BUILD)/eco_access.txt; \
 	done; echo "error: eco did not route in 4 attempts" >&2; exit 1
 
+# Later changes
+# A change after sign-off is a patch in eco/, applied to an export of the committed checkout, so that
+# the frozen RTL and scripts here keep rebuilding the signed-off database.
+ECO_ROOT ?= build/eco
+.PHONY: eco-apply
+eco-apply:
+	@test -n "$(ECO)" || { echo "error: name the change, as in make eco-apply ECO=name" >&2; exit 1; }
+	@test -f eco/$(ECO).patch || { echo "error: eco/$(ECO).patch not found" >&2; exit 1; }
+	rm -rf $(ECO_ROOT)/$(ECO)
+	mkdir -p $(ECO_ROOT)/$(ECO)
+	git archive HEAD | tar -x -C $(ECO_ROOT)/$(ECO)
+	patch -d $(ECO_ROOT)/$(ECO) -p1 --batch --forward --no-backup-if-mismatch < eco/$(ECO).patch
+
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)
 

@@ -1,0 +1,124 @@
+===================
+Engineering changes
+===================
+
+The signed-off layout of ``carambola_ipa`` is rebuilt by make from the frozen
+RTL (commit 7aa52a2) and the flow scripts. Changes to the routed database come
+in two kinds. The hold ECO is a stage of the flow and runs on every rebuild.
+Any later change, functional or metal-only, is kept apart from the flow, so
+that the frozen checkout still rebuilds the signed-off database unchanged.
+
+Hold ECO stage
+==============
+
+Detailed routing moves clock arrivals and port wires by up to 20 ps from the
+global-route estimate, so ``make eco`` times the routed database in both modes
+(``flow/eco_timing.tcl``) and mends every hold endpoint under ``ECO_MARGIN``
+(2 ps) in ``flow/eco.tcl``. The driver of the endpoint's net first takes its
+RVT twin, which has the same footprint and pins, so no wire changes. An
+endpoint that the swap does not lift to the margin gets ``HB4xp67`` delay
+cells on its own pin instead:
+
+==============================================  ======
+Figure                                          ps
+==============================================  ======
+Delay counted for one cell at SS                45
+Delay counted for one cell at FF                25
+Setup slack an endpoint must keep for a cell    60
+==============================================  ======
+
+The new cells are legalized with every other cell locked. Their nets, and the
+signal nets of every cell within a row of a new cell, lose their wires and are
+routed again by incremental global routing and a detailed route of the whole
+die. Clock nets keep their wires, so the tree's arrivals stay as they were.
+With no endpoint under the margin the routed database passes through as it is.
+
+The detailed route of a routed database has two traps, and the stage handles
+both.
+
+* The router reads a routed net back without the taper that it gave the net's
+  wires at its pins. The clock tree's root nets (524 of them) carry the tree
+  builder's non-default rule of double spacing, so their pin wires would be
+  checked at double spacing to the rails, about 2,200 violations across the
+  die that the later passes leave in place. The stage takes the rule off every
+  net that keeps its wires for this route and puts it back afterwards, so new
+  wires keep only the default spacing to those nets (run 10).
+* The router can stop on a pin that the edit did not touch with ``DRT-1231``
+  (no access point). make then writes the pin to ``eco_access.txt`` and starts
+  a new attempt in which that pin's net is routed again too, up to four
+  attempts.
+
+``make eco ECO_SWAPS=0`` leaves the drivers as they are, which tries the delay
+cell path on an endpoint that a swap would mend.
+
+Later changes
+=============
+
+A change asked for after sign-off leaves ``rtl/``, ``flow/``,
+``constraints/`` and the flow's make targets as they are, and lives in
+``eco/`` under a name of its own:
+
+=====================================  =============================================
+File                                   Contents
+=====================================  =============================================
+``eco/NAME.patch``                     RTL, testbench and test case changes, for
+                                       ``patch -p1`` from the repository's root
+``eco/NAME.tcl``                       the script on the signed-off database
+``signoff/carambola_ipa_NAME.toml``    its own sign-off configuration
+=====================================  =============================================
+
+``make eco-apply ECO=NAME`` exports the committed checkout to
+``build/eco/NAME`` and applies the patch there. It stops if the patch is
+missing or does not apply cleanly. Everything the change builds then stays in
+that copy and its own ``build/flow``. The patched RTL is synthesized and
+simulated there, which gives the new netlist for equivalence and the bench
+results for the change.
+
+The script starts from the signed-off ``build/flow/final.odb`` of the
+repository and follows the hold ECO stage. It removes the fillers, starts
+incremental global routing, makes the edits, legalizes with the unchanged
+cells locked, destroys the wires of every net whose pins changed or moved,
+ends the incremental global route, lifts the clock rule from the nets that
+keep their wires, and runs the detailed route. Fill, supply connections, the
+GDS and the views then follow as in the final stage, written to the copy's
+``build/flow``. No tool computes a functional patch, so the script copies the
+fan-in cones of the changed registers from the new netlist into the database
+(register names match, gate and net names do not) and removes the gates that
+no longer drive anything. A metal-only change can only reconnect cells that
+are already placed, because the layout has no spare cells. make gets a target
+for the script when the first change is written.
+
+The change has its own sign-off configuration, a variant of the block that
+includes the same locked limits and adds a ``[frozen]`` table against the
+signed-off database, with goals of its own on what the change may add. It is
+run in the patched copy, so that ``design.json``, the RTL and the bench are
+the changed ones, and its paths are relative to the copy. For a metal-only
+change it reads::
+
+   include = "signoff/carambola_ipa.limits.toml"
+   name = "carambola_ipa-NAME"
+   design = "design.json"
+
+   [files]
+   synth = "build/flow/synth.v"
+   odb = "build/flow/final.odb"
+   gds = "build/flow/final.gds"
+
+   [frozen]
+   start = "../../../build/flow/final.odb"
+   keep = ["ports", "pins", "outline", "clock_tree", "base_layers"]
+   reason = "metal-only change"
+
+   [[goal]]
+   figure = "nets_rerouted"
+   max = 40
+
+The modes, macros, crossings and allowances are copied from
+``signoff/carambola_ipa.toml``. ``base_layers`` holds every cell in its place
+with the same fill. A functional change keeps ``placement`` instead, and lists
+the removed gates under ``except`` with a reason, since the sweep removes
+cells of the start database. ``frozen`` reports ``cells_added``,
+``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``,
+and the goals bound those that the change should not exceed. Once a change is
+written, ``make signoff`` must build it and run its configuration after the
+block's own.

@@ -1,0 +1,23 @@
+======================
+Changes after sign-off
+======================
+
+This folder holds the changes made to the signed-off block after its RTL and
+flow scripts were frozen. There are none yet. A change named NAME consists of:
+
+=====================================  ==========================================
+File                                   Contents
+=====================================  ==========================================
+``eco/NAME.patch``                     RTL, testbench and test case changes, for
+                                       ``patch -p1`` from the repository's root
+``eco/NAME.tcl``                       the script on the signed-off database
+``signoff/carambola_ipa_NAME.toml``    its sign-off configuration, with the
+                                       block's limits and a ``[frozen]`` table
+=====================================  ==========================================
+
+``make eco-apply ECO=NAME`` exports the committed checkout to
+``build/eco/NAME`` and applies the patch there. It stops if the patch is
+missing or leaves a reject. ``rtl/`` and ``flow/`` are never patched in
+place, so make keeps rebuilding the signed-off database from them. The steps
+of the script and the sign-off configuration are described in Engineering
+changes, Later changes.

@@ -93,7 +93,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 its database in `build/flow/` and runs again only when the content of its
 inputs changes), `make check-floorplan`, `make own-checks` (scan shift,
 reset simulation, shares, and skew and insertion delay after the clock tree),
-`make signoff-early`, and
+`make signoff-early`, `make eco-apply ECO=name` (applies `eco/name.patch` to
+an export of the checkout for a change after sign-off), and
 `tb/run_bench.sh [test]` for quick bench runs. `python3 model/gen_cases.py`
 writes the test cases in `tests/cases/`.
 
@@ -109,5 +110,6 @@ writes the test cases in `tests/cases/`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | CI script, floorplan and scan check |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, engineering changes |
+| `eco/` | changes after sign-off, as patches (none yet) |
 | `runs/` | run table, run records and the layout picture |
