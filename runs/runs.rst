@@ -120,3 +120,12 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,077 (final)
+   * - `Hold ECO fallback, clock rule lifted <10_eco_fallback.rst>`_
+     - ee92b73
+     - hold ECO with one delay cell, detailed route (copy of run 08's database)
+     - +8.6 (ECO timing SS)
+     - 0
+     - +7.4 (ECO timing FF)
+     - n/a (incremental)
+     - 0 (2,185 in run 08's second pass)
+     - n/a (one HB4xp67 added)

@@ -61,11 +61,12 @@ met (flow estimates), still over the target, so it is not in the flow
 (runs/08).
 
 Known weaknesses: the hold ECO mends in place by swapping a driver to its RVT
-twin, and its fallback, delay cells with incremental routing, stalled in
-detailed routing on this layout with about 2,200 spacing violations at clock
-pins away from the edit (runs/08). Four mutant survivors are listed in runs and
-the bench: two performance-only drain mutants and two in the FRAME_ERRORS carry
-at 4,095. The full pass's figures come from b9f026a.
+twin. Its fallback, delay cells with incremental routing, stalled on this
+layout with about 2,200 spacing violations at clock pins (runs/08). With the
+clock rule lifted for the route it now routes clean on a copy of the routed
+database (runs/10), but that database has not been through sign-off. Four
+mutant survivors are listed in runs and the bench: two performance-only drain
+mutants and two in the FRAME_ERRORS carry at 4,095. The full pass's figures come from b9f026a.
 
 ## Tools
 
