@@ -61,11 +61,12 @@ met (flow estimates), still over the target, so it is not in the flow
 (runs/08).
 
 Known weaknesses: the hold ECO mends in place by swapping a driver to its RVT
-twin, and its fallback, delay cells with incremental routing, stalled in
-detailed routing on this layout with about 2,200 spacing violations at clock
-pins away from the edit (runs/08). Four mutant survivors are listed in runs and
-the bench: two performance-only drain mutants and two in the FRAME_ERRORS carry
-at 4,095. The full pass's figures come from b9f026a.
+twin. Its fallback, delay cells with incremental routing, stalled on this
+layout with about 2,200 spacing violations at clock pins (runs/08). With the
+clock rule lifted for the route it now routes clean on a copy of the routed
+database (runs/10), but that database has not been through sign-off. Four
+mutant survivors are listed in runs and the bench: two performance-only drain
+mutants and two in the FRAME_ERRORS carry at 4,095. The full pass's figures come from b9f026a.
 
 ## Tools
 
@@ -94,7 +95,8 @@ its database in `build/flow/` and runs again only when the content of its
 inputs changes), `make check-views` (the read-back of the hand-off views, also run by `make views`),
 `make check-views-fault`, `make check-floorplan`, `make own-checks` (scan shift,
 reset simulation, shares, and skew and insertion delay after the clock tree),
-`make signoff-early`, and
+`make signoff-early`, `make eco-apply ECO=name` (applies `eco/name.patch` to
+an export of the checkout for a change after sign-off), and
 `tb/run_bench.sh [test]` for quick bench runs. `python3 model/gen_cases.py`
 writes the test cases in `tests/cases/`.
 
@@ -110,5 +112,6 @@ writes the test cases in `tests/cases/`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | CI script, floorplan and scan check |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, engineering changes |
+| `eco/` | changes after sign-off, as patches (none yet) |
 | `runs/` | run table, run records and the layout picture |
