@@ -50,7 +50,8 @@ Plan review
      - The first update of a fresh word needs no read, so a word updated n times
        costs n reads with its drain. Drain reads take free cycles and are urgent
        only by the rule in the specification, Drain.
-     - ``workload`` rate and per-bank read report, ``conflicts``
+     - ``workload`` rate and per-bank read report, ``conflicts``,
+       ``late_updates`` (drains that wait out busy rows of bank 7)
    * - 5
      - Reading the merge store through one port cannot meet the tile-end table.
      - serious

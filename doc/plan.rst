@@ -937,11 +937,19 @@ counters. Each run is chosen by ``+test=NAME``.
      - Full-scale noise. Its rate is reported and not held.
    * - ``late_updates``
      - A backlog in bank 7 at the end of every block row, so the last update
-       of a block lands just before its drain may read it.
+       of a block lands just before its drain may read it. Then a tile whose
+       block rows 1, 2, 5 and 6 begin with a read of bank 7 in every segment,
+       where the drains of block rows 1 and 5 must wait for free read cycles
+       and BANK_STALLS must stay 0.
    * - ``review``
      - A starved drain of block row 6, long output stops on single-mode ramps,
        an early ``tlast`` while a record is held, and ``tuser`` after a missing
        ``tlast``.
+
+A further run, ``frame_carry``, sends 4,100 single-beat tiles and reads
+FRAME_ERRORS past the carry out of its low twelve bits. Every tile is padded to
+full size, which makes the run about 4.3 million core cycles long, so it counts
+for coverage and mutants and is not repeated on the netlists.
 
 Every run with ``cand_ready`` held high asserts the tile-end bound. The
 project's own checks cover what the sign-off command does not measure: the

@@ -246,6 +246,42 @@ def late_update_tiles():
     return [late_update_tile(rs, level) for level in (400, 500, 600)]
 
 
+# Drain reads that wait for the update stream
+
+# One Gx for every lane of a segment. With Gy = 244 a lane of Gx 248 gives mode 66 (bank 7 word 2), -340 mode 37
+# (word 1) and -152 mode 30 (word 0), and with Gy = 0 every lane gives mode 50 in bank 6. Each block takes a word 2
+# segment and then a word 1 or word 0 segment, which keeps both column chains of the ramp in range.
+DRAIN_WAIT_GX = {2: 248, 1: -340, 0: -152}
+DRAIN_WAIT_GY = 244
+
+# Block rows whose first four output rows have Gy = 244, and those rows
+DRAIN_WAIT_ROWS = (1, 2, 5, 6)
+DRAIN_WAIT_BAND = 4
+
+
+def drain_wait_words():
+    words = []
+    for c in range(8):
+        words += [2, 1 if c % 2 == 0 else 0]
+    return words
+
+
+def drain_wait_tile(level):
+    gx = np.repeat([DRAIN_WAIT_GX[word] for word in drain_wait_words()], LANES)
+    gy = np.zeros(64, dtype=np.int64)
+    for k in DRAIN_WAIT_ROWS:
+        gy[8 * k:8 * k + DRAIN_WAIT_BAND] = DRAIN_WAIT_GY
+
+    # Separable ramp, so that every output sample sees exactly the Gx of its column and the Gy of its row
+    columns = np.zeros(model.COLUMNS, dtype=np.int64)
+    rows = np.zeros(model.ROWS, dtype=np.int64)
+    for x in range(1, model.COLUMNS - 1):
+        columns[x + 1] = columns[x - 1] + gx[x - 1] // 4
+    for y in range(1, model.ROWS - 1):
+        rows[y + 1] = rows[y - 1] + gy[y - 1] // 4
+    return level + columns[None, :] + rows[:, None]
+
+
 # Frame errors
 
 def stray_beats(rs, count, tlast):
@@ -281,6 +317,12 @@ def frame_error_beats():
     beats += first_beats(tiles[7], 1, tlast=True)
     beats += tiles[8]
     return beats
+
+
+# The bench sends this single-beat tile over and over, past the carry of FRAME_ERRORS at 4,095
+def frame_carry_beats():
+    rs = np.random.RandomState(4200)
+    return [model.pack_beat(rs.randint(0, 1024, 12), tuser=1, tlast=1)]
 
 
 # Review cases
@@ -356,6 +398,8 @@ def case_streams():
         "conflicts": stream(conflict_tiles()),
         "frame_errors": frame_error_beats(),
         "late_updates": stream(late_update_tiles()),
+        "drain_wait": stream([drain_wait_tile(100)]),
+        "frame_carry": frame_carry_beats(),
         "review_cases": review_beats(),
     }
 

@@ -277,6 +277,9 @@ module carambola_ipa_tb;
   reg output_held = 1'b0;
   reg [95:0] output_held_data = 96'd0;
 
+  // A case sent over and over: pass r gives the case's records with the tile number moved on by r times its tiles
+  reg record_repeat = 1'b0;
+
   // Source state
   integer beat_handshake_cycle [0:MAX_BEATS-1];
   integer src_next = 0;
@@ -291,17 +294,22 @@ module carambola_ipa_tb;
     integer tile;
     integer last_beat;
     integer latency;
+    integer index;
+    reg [95:0] expected;
     if (record_pointer >= record_limit) begin
       fail($sformatf("extra record %0d after the %0d expected: %s", record_pointer, record_limit, describe(data)));
     end else begin
-      if (data !== record_memory[record_pointer + 1]) begin
+      index = record_repeat ? record_pointer % record_total : record_pointer;
+      expected = record_memory[index + 1];
+      if (record_repeat) expected[7:0] = expected[7:0] + 8'(record_pointer / record_total * tile_total);
+      if (data !== expected) begin
         $display("record %0d of tile %0d differs", record_pointer, record_pointer / RECORDS_PER_TILE);
-        $display("  expected %h: %s", record_memory[record_pointer + 1], describe(record_memory[record_pointer + 1]));
+        $display("  expected %h: %s", expected, describe(expected));
         $display("  received %h: %s", data, describe(data));
         fail($sformatf("record %0d mismatch", record_pointer));
       end
-      if (record_pointer % RECORDS_PER_TILE == RECORDS_PER_TILE - 1) begin
-        tile = record_pointer / RECORDS_PER_TILE;
+      if (index % RECORDS_PER_TILE == RECORDS_PER_TILE - 1) begin
+        tile = index / RECORDS_PER_TILE;
         last_beat = tile_last[tile];
         if (!tile_faulty[tile] && beat_handshake_cycle[last_beat] >= 0 && ready_low_cycle < beat_handshake_cycle[last_beat]) begin
           latency = cycle - beat_handshake_cycle[last_beat];
@@ -1327,6 +1335,60 @@ module carambola_ipa_tb;
     wait_clk(200);
     check_counters(0, 1'b1, 1'b0);
     if (output_stalls_seen == 0) fail("no output stall was counted in the second pass");
+
+    // Third pass: drains that must wait for free read cycles in bank 7
+    assert_core_reset();
+    wait_clk(20);
+    release_core_reset();
+    poll_status(0, 1'b0, 40, "CORE_RESET");
+    check_drain_wait();
+  endtask
+
+  // Block rows 1, 2, 5 and 6 begin with four output rows that update one word of bank 7 in every segment, each a
+  // read once the word has been written in the block row, and every other row leaves bank 7 alone. The drains of
+  // block rows 1 and 5 need reads of bank 7 while the next block row begins. They are not urgent there, so they
+  // must take the free cycles after the busy rows. No segment puts two words into one bank, so a queue grows only
+  // when a drain read takes the cycle of an update read, and the stop and the set hold stay off.
+  task automatic check_drain_wait;
+    reg [31:0] value;
+    load_case("drain_wait");
+    record_limit = record_total;
+    send_beats(0, beat_total);
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+    ahb_read(BANK_STALLS, value);
+    if (value !== 32'd0) fail($sformatf("BANK_STALLS reads %0d on drains that can wait for free read cycles", value));
+  endtask
+
+  // FRAME_ERRORS past the carry out of its low twelve bits, from single-beat tiles. Each is padded to a full tile
+  // at one step a cycle, so the run takes about 1,060 cycles a tile.
+  localparam integer CARRY_TILES = 4100;
+
+  // The source stays valid across the passes, because a send_beats per pass would drop tvalid between them.
+  task automatic test_frame_carry;
+    integer taken;
+    reg [131:0] beat;
+    load_case("frame_carry");
+    start_up();
+    enable_core();
+    record_repeat = 1'b1;
+    record_limit = CARRY_TILES * record_total;
+    taken = 0;
+    while (taken < CARRY_TILES * beat_total) begin
+      beat = beat_memory[taken % beat_total + 1];
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat[127:0];
+      s_axis_tuser <= beat[129];
+      s_axis_tlast <= beat[128];
+      @(posedge clk);
+      while (s_axis_tready !== 1'b1) @(posedge clk);
+      taken = taken + 1;
+    end
+    s_axis_tvalid <= 1'b0;
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(CARRY_TILES * faulty_total, 1'b1, 1'b0);
   endtask
 
   // Review cases. Tiles 0 and 1 put mode 38 into bank 0 word 1 in block row 6 but not in its last row, and mode 2
@@ -1463,8 +1525,9 @@ module carambola_ipa_tb;
         "flat_after_busy": watchdog_cycles = 10000;
         "conflicts": watchdog_cycles = 20000;
         "noise": watchdog_cycles = 12000;
-        "late_updates": watchdog_cycles = 15000;
+        "late_updates": watchdog_cycles = 18000;
         "review": watchdog_cycles = 60000;
+        "frame_carry": watchdog_cycles = 4500000;
         default: watchdog_cycles = 100;
       endcase
       $display("test %s, core clock period %0.3f ns", test_name, period_ns);
@@ -1481,6 +1544,7 @@ module carambola_ipa_tb;
         "noise": test_noise();
         "late_updates": test_late_updates();
         "review": test_review();
+        "frame_carry": test_frame_carry();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s ends at core cycle %0d", test_name, cycle);

@@ -305,7 +305,7 @@ def test_cases_are_current(tmp_path):
 
 
 @pytest.mark.parametrize("case", ["workload", "noise", "flat_after_busy", "conflicts", "frame_errors",
-                                  "late_updates", "review_cases"])
+                                  "late_updates", "drain_wait", "frame_carry", "review_cases"])
 def test_case_files_agree_with_the_model(case):
     beats = [model.word_beat(word) for word in read_hex(CASES / f"{case}.beats.hex")]
     records = read_hex(CASES / f"{case}.records.hex")
@@ -340,6 +340,35 @@ def test_most_conflict_segments_use_several_words_of_one_bank():
         assert gen_cases.bank_load(tile)["multi_word"] > 256
     bank7 = gen_cases.segment_words(gen_cases.conflict_tiles()[0])[:, :, 7, :]
     assert bank7.all(axis=2).sum() >= 256
+
+
+def test_drain_wait_rows_load_one_word_of_bank_7_a_segment():
+    tile = gen_cases.drain_wait_tile(100)
+    assert 0 <= tile.min() and tile.max() <= 1023
+    mode, weight = model.binning(*model.sobel(tile))
+    assert (weight > 0).all()
+    touched = gen_cases.segment_words(tile)
+    busy = np.zeros(64, dtype=bool)
+    for k in gen_cases.DRAIN_WAIT_ROWS:
+        busy[8 * k:8 * k + gen_cases.DRAIN_WAIT_BAND] = True
+    words = gen_cases.drain_wait_words()
+    for o in range(64):
+        for s in range(16):
+            modes = set(mode[o, 4 * s:4 * s + 4])
+            banks = {model.bank_map(m)[:2] for m in modes}
+            assert banks == ({(7, words[s])} if busy[o] else {(6, 1)})
+    assert not touched[~busy][:, :, 7].any()
+
+
+def test_frame_carry_records_follow_the_tile_number():
+    beats = gen_cases.frame_carry_beats()
+    tiles, records = model.run(beats * 3)
+    assert [(t.beats, t.faulty, t.E) for t in tiles] == [(1, True, 0)] * 3
+    first = records[:model.RECORDS_PER_TILE]
+    for number in range(3):
+        tile = records[number * model.RECORDS_PER_TILE:(number + 1) * model.RECORDS_PER_TILE]
+        assert tile == [record + number for record in first]
+    assert all(model.unpack_record(record)["error"] for record in records)
 
 
 def test_frame_error_case_covers_every_kind():
