@@ -120,3 +120,12 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,077 (final)
+   * - `Mutant survivors <09_mutant_survivors.rst>`_
+     - dcc7721
+     - RTL bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -63,9 +63,9 @@ met (flow estimates), still over the target, so it is not in the flow
 Known weaknesses: the hold ECO mends in place by swapping a driver to its RVT
 twin, and its fallback, delay cells with incremental routing, stalled in
 detailed routing on this layout with about 2,200 spacing violations at clock
-pins away from the edit (runs/08). Four mutant survivors are listed in runs and
-the bench: two performance-only drain mutants and two in the FRAME_ERRORS carry
-at 4,095. The full pass's figures come from b9f026a.
+pins away from the edit (runs/08). One mutant survivor remains, the carry into
+bit 16 of FRAME_ERRORS, which first shows at 65,536 faulty tiles (runs/09). The
+full pass's figures come from b9f026a.
 
 ## Tools
 
