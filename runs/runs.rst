@@ -120,6 +120,15 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,077 (final)
+   * - `Mutant survivors <09_mutant_survivors.rst>`_
+     - dcc7721
+     - RTL bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `Hold ECO fallback, clock rule lifted <10_eco_fallback.rst>`_
      - ee92b73
      - hold ECO with one delay cell, detailed route (copy of run 08's database)
