@@ -311,6 +311,9 @@ set supply_layers [lsort [dict keys $supply_layers]]
 result [expr {$supply_layers eq {M8 M9}}] supply_pins "supply pins on [join $supply_layers " "]"
 
 set high 0
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -319,10 +322,16 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-      incr high
+  odb::dbWirePathItr_begin $path_iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    set layers [list [odb::dbWirePath_layer_get $path]]
+    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      lappend layers [odb::dbWirePathShape_layer_get $path_shape]
+    }
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+        incr high
+      }
     }
   }
 }
