@@ -74,8 +74,12 @@ Setup WNS after the tree's repair           +13.8 ps      +7.6 ps       +16.9 ps
 Setup WNS at global route after repair      +0.5 ps       -0.2 ps       -0.3 ps
 Hold WNS at global route after repair, FF   +9.7 ps       +8.6 ps       +7.5 ps
 Global route overflow                       0             0             0
-Spread routed (own clock check)             82.3 ps       64.1 ps       see run 12
+Spread routed (own clock check)             82.3 ps       64.1 ps       45.3 ps
 ==========================================  ============  ============  ============
 
-The hclk tree (243 flops, 21 ps) is not touched. The routed figure and the
-sign-off of this change are in run 12.
+Routed and extracted, the spread is 45.3 ps at SS (327.9 to 373.2 ps) and
+32.1 ps at FF, so the own clock check passes for the first time, with 15 ps to
+spare against 60 ps. The routed setup WNS is +9.8 ps at SS and hold +19.1 ps at
+SS and +4.1 ps at FF in the flow's ECO timing, and the ECO found no endpoint to
+mend. The hclk tree (243 flops, 20 ps) is not touched. The sign-off of this
+change is in run 12.
