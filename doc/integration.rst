@@ -12,10 +12,10 @@ the south edge and the scan ports sit on the west edge. The ports and
 registers are specified in Carambola-IPA ports and registers, and the function
 in the Carambola-IPA specification.
 
-The figures below come from the layout of commit b9f026a, recorded in the run
-record Third full pass: hold ECO, on which the sign-off command gave SIGNOFF
-PASS. The project's own target for the clock spread at the flops is still
-missed there, so the block is not yet signed off. The pin, supply pin and
+The figures below come from the layout of release 1.0 (commit c360751),
+recorded in the run record Fourth full pass and release 1.0, on which the
+sign-off command gave SIGNOFF PASS and every one of the project's own checks
+passed. The pin, supply pin and
 ``scan_en`` figures are measured by ``scripts/pin_groups.tcl`` and
 ``scripts/scan_en_settle.tcl`` on that layout's database and slow-corner SPEF.
 Both scripts take the database and SPEF from the environment, so the same
@@ -46,7 +46,7 @@ Pins
 
 Every signal pin is a 0.024 x 0.5 um rectangle at the die edge, on the layer
 of its edge. The table is measured by ``scripts/pin_groups.tcl`` on the
-database of commit b9f026a. Positions are along the edge from the south-west
+database of commit c360751. Positions are along the edge from the south-west
 corner of the die in R0, x on the north and south edges and y on the east and
 west edges. The exact position of every pin is in the abstract LEF.
 
@@ -130,11 +130,11 @@ Clocks
      - 2.0 ns
      - 10 ns
      - 60 ps, 8 ps
-     - 186, 141, 116 ps
+     - 184, 139, 115 ps
 
 ``clk`` is the 1.0 GHz core clock and ``hclk`` the 500 MHz AHB clock. They are
 asynchronous, and the block needs no phase or frequency relation between them.
-The insertion delays are sign-off figures of commit b9f026a. The Liberty views
+The insertion delays are sign-off figures of commit c360751. The Liberty views
 carry them as clock tree paths, and the parent balances them against its own
 tree. In scan shift both clocks run at 100 MHz. No chain mixes the two, so their phase
 need not be controlled in shift either. Both clocks must run while their
@@ -143,7 +143,7 @@ resets are asserted, because every flop has a synchronous reset or none.
 Apart from ``rst_n``, which enters only its synchronizer, and ``scan_en``, every
 port is timed on one clock (Carambola-IPA ports and registers, Ports), so the
 parent sees no crossing at the boundary. Inside, the crossings are those of the
-sign-off configuration, and the sign-off run of commit b9f026a found no other.
+sign-off configuration, and the sign-off run of commit c360751 found no other.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ the handshake of its last input beat, as long as ``cand_ready`` is held high
 (Carambola-IPA specification, Tile-end latency). The slot for tile n can
 therefore start 192 cycles after the last beat of tile n was taken, plus the
 parent's own delay from the block to the core. The sign-off
-bench on commit b9f026a measured 143 cycles on the workload and 167 in the
+bench on commit c360751 measured 143 cycles on the workload and 167 in the
 worst run, and every run with ``cand_ready`` high asserts the bound, on the RTL
 and on the final netlist.
 
@@ -324,18 +324,18 @@ Both modes hold ``scan_en`` constant, so neither sign-off nor the Liberty views
 time it (the views give only its pin capacitance). Its window comes from
 ``scripts/scan_en_settle.tcl``, which reads the shift constraints without that
 constant and times every path from the port on the routed database and its SS
-SPEF. On commit b9f026a it reports::
+SPEF. On commit c360751 it reports::
 
    scan_en tree: 292 buffers, at most 26 in series, 17206 sinks, SS, final_ss.spef
-   SINKS scan_flop_SE         16887  arrival max 2516.0 ps  transition max 232.3 ps
-   SINKS clock_gate_SE          253  arrival max  365.8 ps  transition max 236.0 ps
-   SINKS gate_input              66  arrival max  528.6 ps  transition max 159.7 ps
-   SINKS register_file_enable    20  arrival max  331.0 ps  transition max  73.2 ps
-   SINKS scan_out_port           48  arrival max  625.4 ps  transition max  39.6 ps
-   SETTLE clk  scan_en must reach the port 2326.9 ps before a clk edge at the pin and hold until 330.5 ps after it
-   SETTLE hclk scan_en must reach the port 677.0 ps before a hclk edge at the pin and hold until -40.9 ps after it
+   SINKS scan_flop_SE         16887  arrival max 2452.4 ps  transition max 270.0 ps
+   SINKS clock_gate_SE          253  arrival max  365.9 ps  transition max 234.0 ps
+   SINKS gate_input              66  arrival max  513.1 ps  transition max 135.8 ps
+   SINKS register_file_enable    20  arrival max  325.0 ps  transition max  77.0 ps
+   SINKS scan_out_port           48  arrival max  605.4 ps  transition max  39.6 ps
+   SETTLE clk  scan_en must reach the port 2258.9 ps before a clk edge at the pin and hold until 335.2 ps after it
+   SETTLE hclk scan_en must reach the port 676.7 ps before a hclk edge at the pin and hold until -35.3 ps after it
    BUDGET constraints/shift.sdc: scan_en at the port 4000.0 ps after the clock at
-     u_xbar.g_bank[7].count[1]$_SDFF_PP0_/CLK, 4351.5 ps after the clk pin edge, period 10000.0 ps
+     u_record_queue.count[4]$_SDFFE_PP0P_/CLK, 4352.3 ps after the clk pin edge, period 10000.0 ps
 
 The sink names are cut here, and every pin is listed in the script's report.
 Arrivals count from the port, and the window from the clock edge at the block's
@@ -349,27 +349,28 @@ clock pin.
      - ``scan_en`` at the port no later than
      - ``scan_en`` at the port no earlier than
    * - ``clk``
-     - 2.33 ns before the capture edge
-     - 0.33 ns after the previous edge
+     - 2.26 ns before the capture edge
+     - 0.34 ns after the previous edge
    * - ``hclk``
      - 0.68 ns before the capture edge
      - 0.04 ns before the previous edge
 
 The repair buffers of ``scan_en`` form long chains across the core, so the last
-scan flop sees a change 2.52 ns after the port. The clock gates and register
+scan flop sees a change 2.45 ns after the port. The clock gates and register
 file enables follow within 0.37 ns. The shift constraints assume the
 shift-mode port budget of Carambola-IPA ports and registers, Ports, which puts
 ``scan_en`` at the port at most 4.0 ns after the clock reaches the port
 registers (4.35 ns after the ``clk`` pin edge at SS). With that input delay
-``scan_en`` has settled everywhere by about 6.9 ns, and the worst setup slack in the
-10 ns period is 3.32 ns. The earliest change lies 24 ps beyond the 0 ps minimum
-that those constraints give the other ports.
+``scan_en`` has settled everywhere by about 6.8 ns, and the worst setup slack in
+the 10 ns period is 3.39 ns. The earliest change must wait until 335 ps after
+the ``clk`` pin edge, 12 ps after the mean clock arrival at the port registers
+(323 ps), where those constraints allow the other ports to change.
 
 In a test with capture at the shift rate, ``scan_en`` can therefore change at
-the port anywhere from 0.33 ns after the last ``clk`` shift edge to 7.67 ns
+the port anywhere from 0.34 ns after the last ``clk`` shift edge to 7.74 ns
 after it, and at least 0.68 ns before the next ``hclk`` edge. It cannot
 change within one 1.0 ns ``clk`` period, so an at-speed test must lower it at
-least 2.33 ns before the launch edge. The parent's own timing has to hold this
+least 2.26 ns before the launch edge. The parent's own timing has to hold this
 window, for example with a maximum and a minimum delay from its ``scan_en``
 source to the block's pin.
 
@@ -377,7 +378,7 @@ Power
 =====
 
 VDD and VSS are pins on the block's M9 and M8 straps. ``scripts/pin_groups.tcl``
-gives their shapes on commit b9f026a (edges in um from the block's origin in
+gives their shapes on commit c360751 (edges in um from the block's origin in
 R0, k counting from 0).
 
 .. list-table::
@@ -438,7 +439,7 @@ Static IR drop
 
 The specification allows a static drop of 3% on each rail, and since the drops
 of the two levels add, that 3% is shared between the block and the parent. The
-sign-off run of commit b9f026a measured the block's own share, from its M9 pins
+sign-off run of commit c360751 measured the block's own share, from its M9 pins
 to the cells, with every M9 shape taken as an ideal source along its full
 length. The supply is 0.70 V (TT) and the power is that of the workload, with
 2 mW added to each register file.
@@ -463,7 +464,7 @@ length. The supply is 0.70 V (TT) and the power is that of the workload, with
 So the parent's drop from its supplies to each M9 pin shape must stay within
 1.11% on VDD and 1.35% on VSS, along the whole length of every shape, since the
 block's figure assumes each shape is at one voltage. The parent's analysis
-must draw each instance's 90.7 mW through its M9 shapes, with the same 2 mW a
+must draw each instance's 90.6 mW through its M9 shapes, with the same 2 mW a
 register file (181 mW for both instances). The block's share rests on the
 typical-only register file model, so the split is an estimate and moves when
 the block's drop does.
@@ -472,8 +473,8 @@ Routing over the block
 ======================
 
 The block routes signals and clocks on M2 to M7 and puts no signal wire on M1,
-M8 or M9. The sign-off run of commit b9f026a counted 0 nets above M7 and most
-of the wire on M2 to M4, with 2,179 um on M7, where the grid straps take about
+M8 or M9. The sign-off run of commit c360751 counted 0 nets above M7 and most
+of the wire on M2 to M4, with 2,244 um on M7, where the grid straps take about
 a fifth of the tracks. The supply grid uses M1, M2 and M5 to M9, and meets the
 register files' own M4 stripes.
 
@@ -495,7 +496,7 @@ The register files have only a typical Liberty view, which sign-off derates by
 
    * - Figure
      - Part that rests on the register file model
-   * - Power, 90.7 mW a block on the workload at TT
+   * - Power, 90.6 mW a block on the workload at TT
      - 75.2 mW of it is in the ten register files (their Liberty power and
        the 2 mW added to each)
    * - Static IR drop, 1.89% and 1.65%, and the parent's share
@@ -509,7 +510,9 @@ window is set by scan flops, so neither rests on the model.
 Rerunning the figures
 =====================
 
-From the repository root, on any routed database and its SS SPEF::
+``make integration-figures``, which ``make signoff`` runs, reads them off the
+final layout into ``build/checks/integration/``. By hand, from the repository
+root, on any routed database and its SS SPEF::
 
    PINS_DB=build/flow/final.odb openroad -no_init -exit -threads 4 scripts/pin_groups.tcl
    SETTLE_DB=build/flow/final.odb SETTLE_SPEF=build/flow/final_ss.spef \

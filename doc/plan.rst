@@ -779,7 +779,7 @@ Power grid
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps every
 5.4 um, M7 straps, and M8 and M9 straps every 21.6 um, with the supply pins (VDD
-and VSS) on the M9 straps. M6 and M8 both run east to west, so only the M7
+and VSS) on the M8 and M9 straps. M6 and M8 both run east to west, so only the M7
 straps join them. Over the macros, M5 straps every 1.08 um meet the macros' M4
 supply stripes. The static IR drop must stay within 3% of the supply on each
 rail at the workload's power, with 2 mW added for every macro.

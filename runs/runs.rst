@@ -138,3 +138,21 @@ includes a macro path is an estimate too.
      - n/a (incremental)
      - 0 (2,185 in run 08's second pass)
      - n/a (one HB4xp67 added)
+   * - `Clock gate balance <11_clock_gate_balance.rst>`_
+     - 63dda54
+     - global route (trial build)
+     - -0.3 (global route)
+     - -0.3
+     - +7.5 (FF)
+     - 0
+     - not run
+     - 15,056 (after the clock tree)
+   * - `Fourth full pass, release 1.0 <12_release.rst>`_
+     - c360751
+     - GDS and sign-off (SIGNOFF PASS, own checks pass)
+     - +9.8 (sign-off SS)
+     - 0
+     - +4.1 (sign-off FF)
+     - 0
+     - 0
+     - 15,061 (final)

@@ -12,61 +12,79 @@ and counters. The block is one flat hard macro, `carambola_ipa`, on ASAP7 at
 
 ![Routed layout](runs/final.png)
 
-The picture shows the routed block (commit b9f026a, 4 lanes): M5 signal wires
-in green, the M7 supply straps every 7.2 um in violet, the M8 straps across,
-the tile input pins on the north edge, the candidate pins on the east edge and
-the scan pins on the west edge. The eight bank macros stand in four facing pairs
-along the south edge, with the merge pair in the south-east corner.
+The picture shows the routed block of release 1.0: the die and core outlines,
+the placed standard cells in grey, the 253 clock gates in orange, the ten
+register files with their names, and the pins by interface. Tiles enter on the
+north edge and candidate records leave on the east edge. The AHB-Lite pins,
+clocks and resets are on the south edge and the scan pins on the west edge.
+The eight bank macros stand in four facing pairs along the south edge, with the
+merge pair in the south-east corner.
+
+## Release 1.0
+
+Release 1.0 is commit c360751 (tag `v1.0`). Its layout was built by `make signoff` from
+an empty build folder (run 12), and `signoff run` on it gives SIGNOFF PASS at
+every mode and corner. Every one of the project's own checks passes, so the
+block is signed off.
 
 ## Targets and results
 
 Figures come from `signoff run` and the project's own checks on the layout of
-commit b9f026a ([third full pass](runs/08_hold_eco.rst), runs/signoff.csv).
-The layout is that of commit a0be846 with one port buffer swapped to its RVT
-twin by the hold ECO. Macro paths, power and IR drop use the typical-only macro
+commit c360751 ([fourth full pass and release 1.0](runs/12_release.rst),
+runs/signoff.csv). Macro paths, power and IR drop use the typical-only macro
 model, so those figures are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056; 143 (167 worst) |
-| Setup, func and shift, SS/TT/FF | met | met: +8.6 ps (SS, func) |
-| Hold, func and shift, SS/TT/FF | met | met: +7.4 ps (FF), +10.3 ps (SS) |
+| Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056 cycles; 143 cycles (167 worst), on the final netlist as on RTL |
+| Setup, func and shift, SS/TT/FF | met | met: +9.8 ps (SS, func) |
+| Hold, func and shift, SS/TT/FF | met | met: +4.1 ps (FF), +18.8 ps (SS) |
 | Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass |
-| Outline | 1.6:1 at 48% starting utilization | die 208.224 x 130.140 um, core 203.904 x 125.820 um, 47.9% |
-| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 1.02%, 98.83% |
+| Outline | frozen at RTL freeze, at most 27,100 um2 | die 208.224 x 130.140 um (27,098 um2), core 203.904 x 125.820 um, 47.9% at the start |
+| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.95%, 98.83% |
 | Scan | chains of at most 400 | 48 chains, 243 to 355 flops, shift passes through all |
 | Reset | no control output unknown after reset | 18 of 18 on RTL and the final netlist |
 | Static IR drop | at most 3% | 1.89% (13.2 mV) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
-| Clock spread at the flops (own) | at most 60 ps | 82.3 ps at SS: missed |
-| Power (workload) | reported | 90.7 mW |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on b9f026a (28 checks) |
+| Clock spread at the flops (own) | at most 60 ps | 45.3 ps at SS, 32.1 ps at FF |
+| Mutants | bars of the sign-off command | 29 of 30, 20 of 20 in control logic |
+| Power (workload) | reported | 90.6 mW at TT, 75.2 mW of it in the register files |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), own checks pass |
 
 ## Status
 
-Closed: specification, model, RTL, bench (twelve runs, coverage 100% lines and
-99.7% branches with no exclusions, mutant bars met), constraints for `func` and
-`shift`, the flow to a routed GDS with views (`make final views`), static IR
-drop, slew, and setup and hold in both modes at every corner. RTL freeze is
-declared at commit 7aa52a2 with the outline above (Carambola-IPA
-specification, RTL freeze). The block is one level, so flat timing across a
-hierarchy does not apply.
+Signed off: specification, model, RTL (frozen at commit 7aa52a2), bench
+(twelve runs and one extra run, coverage 100% of lines and 99.7% of branches
+with no exclusions), constraints for `func` and `shift`, the flow from RTL to
+a routed GDS with the hold ECO stage and the hand-off views, setup and hold in
+both modes at every corner, static IR drop, slew and capacitance, DRC and LVS,
+and the project's own checks: floorplan and scan targets, scan shift through
+every chain, reset simulation, shares and clock spread. `signoff/pending` is
+empty. The block is one level, so flat timing across a hierarchy does not
+apply.
 
-`signoff run` gives SIGNOFF PASS on the layout of b9f026a. One of the
-project's own targets is missed and stands in `signoff/pending`: the spread of
-clk insertion at the flops is 82.3 ps at SS against the project's 60 ps.
-Because that check fails, the design is not signed off. A trial that delays the
-earliest clock gates brought the routed spread to 64.1 ps with setup and hold
-met (flow estimates), still over the target, so it is not in the flow
-(runs/08).
+The clock spread, missed in runs 07 and 08 at 82.3 ps, now passes at 45.3 ps:
+the clock tree stage moves the clock pin of each clock gate whose flops stray
+more than 15 ps from the mean to a tree net of the right arrival (runs 11 and
+12).
 
-Known weaknesses: the hold ECO mends in place by swapping a driver to its RVT
-twin. Its fallback, delay cells with incremental routing, stalled on this
-layout with about 2,200 spacing violations at clock pins (runs/08). With the
-clock rule lifted for the route it now routes clean on a copy of the routed
-database (runs/10), but that database has not been through sign-off. One
-mutant survivor remains, the carry into bit 16 of FRAME_ERRORS, which first
-shows at 65,536 faulty tiles (runs/09). The full pass's figures come from b9f026a.
+Open and known weak points:
+
+- One mutant survives, the carry into bit 16 of FRAME_ERRORS, which first
+  shows at 65,536 faulty tiles, over an hour of simulation (runs/09). The
+  `frame_carry` run, which kills the carry at 4,095, is an extra bench run and
+  so does not count at a release. It adds about 20 minutes to CI.
+- The delay cell fallback of the hold ECO routed clean on a copy of run 08's
+  database (runs/10), but has not been through sign-off, and this layout did
+  not need it.
+- The tightest hold is +4.1 ps at FF, between the S2 and S3 clock gates of
+  bank 1, and the tightest setup is +9.8 ps on the crossbar's clock gate
+  enables (runs/12).
+- `scan_en` needs 2.26 ns to settle before a capture edge, so it cannot switch
+  within one 1 ns `clk` cycle (doc/integration.rst).
+- The register files have no GDS and a typical-only timing model, so DRC and
+  LVS take them as black boxes and their paths, the power and the IR drop are
+  estimates.
 
 ## Tools
 
@@ -77,7 +95,7 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing:
+The test command, run by CI on every landing (about 25 minutes at 3 threads):
 
     make ci
 
@@ -89,16 +107,25 @@ SLVT and clock-gated shares; a four-state reset simulation in Icarus; a shift
 simulation through all 48 scan chains), and `signoff run --early` on the
 placed database.
 
+`make signoff` rebuilds every stage whose inputs changed (each stage saves its
+database in `build/flow/` and runs again only when the content of its inputs
+changes), writes and reads back the hand-off views, runs `signoff run` and
+then the project's own checks on the final layout (floorplan and scan targets,
+scan shift, reset simulation, shares, clock spread) and the pin and `scan_en`
+figures of the integration notes. `make signoff SIGNOFF_FLAGS=--record` also
+writes `runs/signoff.csv`. From an empty build folder it takes about two and a
+half hours at 8 threads, most of it in detailed routing (`ROUTE_THREADS`, 12 by
+default, about 30 GB).
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make groute`, `make route`, `make eco` (the hold ECO on the routed database), `make final`, `make views`, `make signoff` (each stage saves
-its database in `build/flow/` and runs again only when the content of its
-inputs changes), `make check-views` (the read-back of the hand-off views, also run by `make views`),
-`make check-views-fault`, `make check-floorplan`, `make own-checks` (scan shift,
-reset simulation, shares, and skew and insertion delay after the clock tree),
-`make signoff-early`, `make eco-apply ECO=name` (applies `eco/name.patch` to
-an export of the checkout for a change after sign-off), and
-`tb/run_bench.sh [test]` for quick bench runs. `python3 model/gen_cases.py`
-writes the test cases in `tests/cases/`.
+`make groute`, `make route`, `make eco` (the hold ECO on the routed database),
+`make final`, `make views`, `make check-views` (the read-back of the views,
+also run by `make views`), `make check-views-fault`, `make check-floorplan`,
+`make own-checks`, `make integration-figures`, `make signoff-early`,
+`make eco-apply ECO=name` (applies `eco/name.patch` to an export of the
+checkout for a change after sign-off), and `tb/run_bench.sh [test]` for quick
+bench runs. `python3 model/gen_cases.py` writes the test cases in
+`tests/cases/`.
 
 ## Layout of the repository
 
@@ -110,7 +137,7 @@ writes the test cases in `tests/cases/`.
 | `tests/` | model tests, `tests/cases/` generated test inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | CI script, floorplan and scan check |
+| `scripts/` | CI script and the own checks: floorplan, scan, reset, shares, clock, views, integration figures |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, engineering changes |
 | `eco/` | changes after sign-off, as patches (none yet) |
