@@ -60,7 +60,7 @@ Own checks on the final layout:
 ==========  ========  ====================================================
 Check       Result    Figures
 ==========  ========  ====================================================
-Floorplan   22 of 22  frozen outline exact, 58.77% placed, 48 chains
+Floorplan   22 of 22  frozen outline exact, 58.71% placed, 48 chains
 Scan shift  50 of 50  every chain shifts its pattern, chain 47 on hclk
 Reset       18 of 18  RTL and the final netlist, Icarus, four-state
 Shares      5 of 5    SLVT 0.95%, clock-gated 98.83%, utilization 58.28%
@@ -73,7 +73,7 @@ method that ``dbWire`` lacks. Commit ba60f36 reads the wires through the wire
 path iterator. The check then passed 22 of 22 on this layout, and failed on a
 copy with one M8 wire on a clock net (``FAIL signal_layers: 2 signal shapes
 above M7``). ``make signoff`` at 8109384 therefore ended with exit 1 on that
-crash alone. Utilization reads 58.77% in the floorplan check, which counts
+crash alone. Utilization reads 58.71% in the floorplan check, which counts
 taps, as sign-off does, and 58.28% in the shares check, which does not.
 
 Worst paths
@@ -130,6 +130,39 @@ tile. The worst tile end of any run with ``cand_ready`` held high is 167
 cycles (``conflicts`` and ``review``), against 192. Power with the workload's
 activity is 90.6 mW at TT, 75.2 mW of it in the register files, so it is an
 estimate.
+
+Release
+=======
+
+From a clean checkout of c360751, ``make signoff SIGNOFF_FLAGS=--record`` on
+the same build folder rebuilt only the GDS copy and the views, and ended with
+exit 0::
+
+   views check: 22 passed, 0 failed
+   SIGNOFF PASS carambola_ipa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   floorplan check: 22 passed, 0 failed
+   scan check: 50 passed, 0 failed
+   reset check: 18 passed, 0 failed
+   shares check: 5 passed, 0 failed
+   clock check: 5 passed, 0 failed
+   own checks: 5 passed, 0 failed
+
+``--record`` left ``runs/signoff.csv`` as committed. ``signoff run
+signoff/carambola_ipa.toml --release`` then applied the release bars::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 607 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS carambola_ipa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the extra ``frame_carry`` run does not count, so the mutants
+check reads 28 of 30 over all modules (survivors 6 and 30, both in the
+FRAME_ERRORS carry) and 20 of 20 in control logic, which still meets both
+bars. The record check found every main figure within 2% of
+``runs/signoff.csv``. Nothing is pending, and the configuration freezes
+nothing and lists no rebuilt view or fault, which is why those are not
+applicable.
 
 Before and after
 ================

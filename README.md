@@ -22,10 +22,14 @@ merge pair in the south-east corner.
 
 ## Release 1.0
 
-Release 1.0 is commit c360751 (tag `v1.0`). Its layout was built by `make signoff` from
-an empty build folder (run 12), and `signoff run` on it gives SIGNOFF PASS at
-every mode and corner. Every one of the project's own checks passes, so the
-block is signed off.
+Release 1.0 is commit c360751 (tag `v1.0`). Its layout was built from an
+empty build folder and, from a clean checkout of that commit, `make signoff`
+gives SIGNOFF PASS at every mode and corner with every one of the project's
+own checks passing, so the block is signed off. `signoff run --release` also
+gives SIGNOFF PASS (29 checks, with the record within 2%). At a release the
+extra bench run does not count, so the mutants check reads 28 of 30, which
+still meets its bars. The later commits change documents and pictures only
+([run 12](runs/12_release.rst)).
 
 ## Targets and results
 
@@ -95,7 +99,7 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing (about 25 minutes at 3 threads):
+The test command, run by CI on every landing (about 25 to 30 minutes at 3 threads):
 
     make ci
 
