@@ -99,7 +99,7 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing (about 25 to 30 minutes at 3 threads):
+The test command, run by CI on every landing (about 30 minutes):
 
     make ci
 
