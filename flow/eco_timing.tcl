@@ -49,6 +49,17 @@ foreach corner {ss ff} {
 }
 
 # Both slacks of each pin, and its setup slack
+# A pin can end paths in more than one path group, and find_timing_paths gives one path end for each, so the
+# worst of them is taken. The D pins of the AHB shadow registers have two in func setup: the set_max_delay
+# paths from clk and the hclk paths from hresetn.
+proc pin_slack {delay corner name} {
+  set slacks {}
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -to $name] {
+    lappend slacks [get_property $path_end slack]
+  }
+  return [expr {[llength $slacks] ? [format %.2f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+}
+
 set out [open $build/eco_$mode.txt.new w]
 dict for {name slacks} $pins {
   set line [list $name]
@@ -56,13 +67,11 @@ dict for {name slacks} $pins {
     if {[dict exists $slacks $corner]} {
       lappend line [format %.2f [dict get $slacks $corner]]
     } else {
-      set path_end [find_timing_paths -path_delay min -scenes $corner -to $name]
-      lappend line [expr {[llength $path_end] ? [format %.2f [get_property $path_end slack]] : "none"}]
+      lappend line [pin_slack min $corner $name]
     }
   }
   foreach corner {ss ff} {
-    set path_end [find_timing_paths -path_delay max -scenes $corner -to $name]
-    lappend line [expr {[llength $path_end] ? [format %.2f [get_property $path_end slack]] : "none"}]
+    lappend line [pin_slack max $corner $name]
   }
   puts $out [join $line " "]
 }
