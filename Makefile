@@ -254,6 +254,30 @@ integration-figures:
 	  scripts/scan_en_settle.tcl > build/checks/integration/scan_en.log 2>&1 || { tail -n 5 build/checks/integration/scan_en.log; exit 1; }
 	grep -E '^(PINS|SUPPLY|SETTLE|BUDGET|SINKS|scan_en tree)' build/checks/integration/pins.log build/checks/integration/scan_en.log
 
+# FRAME_ERRORS carries
+# The fault test holds the carry into bit 16 at 0 in a copy of the counters, as survivor 30 of the
+# mutants check does, and the bench must fail on it.
+CARRY_BUILD ?= build/counter_carry
+.PHONY: check-counter-carry check-counter-carry-fault
+
+check-counter-carry:
+	tb/run_counter_carry.sh rtl $(CARRY_BUILD)/design
+
+check-counter-carry-fault:
+	rm -rf $(CARRY_BUILD)/fault
+	mkdir -p $(CARRY_BUILD)/fault/rtl
+	cp rtl/*.v $(CARRY_BUILD)/fault/rtl
+	sed -i 's/ones\[i\] = ones\[i\] & ones\[i-step\];/ones[i] = ones[i] \& ones[i-step] \& !(step == 8 \&\& i == 15);/' \
+	  $(CARRY_BUILD)/fault/rtl/ipa_core_counters.v
+	@if cmp -s rtl/ipa_core_counters.v $(CARRY_BUILD)/fault/rtl/ipa_core_counters.v; then \
+	  echo "error: the carry fault did not apply to the copy" >&2; exit 1; \
+	fi
+	@if tb/run_counter_carry.sh $(CARRY_BUILD)/fault/rtl $(CARRY_BUILD)/fault > $(CARRY_BUILD)/fault/check.log 2>&1; then \
+	  echo "error: the bench passed with the carry into bit 16 held at 0, see $(CARRY_BUILD)/fault/check.log" >&2; exit 1; \
+	fi
+	@grep 'BENCH FAIL counter_carry: FRAME_ERRORS' $(CARRY_BUILD)/fault/check.log \
+	  || { echo "error: the bench did not fail on FRAME_ERRORS, see $(CARRY_BUILD)/fault/check.log" >&2; exit 1; }
+
 # Checks on every landing
 ci:
 	scripts/ci.sh

@@ -35,6 +35,8 @@ floorplan_fault() {
 mkdir -p build
 step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
 step function signoff run signoff/carambola_ipa.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step counter_carry make check-counter-carry
+step counter_carry_fault make check-counter-carry-fault
 step place make place
 step floorplan make check-floorplan
 step floorplan_fault floorplan_fault
