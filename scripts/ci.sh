@@ -8,14 +8,15 @@ failed=0
 
 step() {
   local name=$1
+  local start=$SECONDS
   shift
   echo "== $name"
   if "$@"; then
     passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed, $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    echo "== $name: FAILED"
+    echo "== $name: FAILED, $((SECONDS - start)) s"
   fi
 }
 
@@ -33,8 +34,10 @@ floorplan_fault() {
 }
 
 mkdir -p build
+threads=${THREADS:-8}
 step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
-step function signoff run signoff/carambola_ipa.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step frame_carry tb/run_bench.sh frame_carry
 step counter_carry make check-counter-carry
 step counter_carry_fault make check-counter-carry-fault
 step place make place
@@ -43,7 +46,7 @@ step floorplan_fault floorplan_fault
 step shares make check-shares
 step reset make check-reset
 step scan make check-scan
-step early signoff run signoff/carambola_ipa.toml --early build/flow/place.odb --out build/signoff-early
+step early signoff run signoff/carambola_ipa.toml -j "$threads" --early build/flow/place.odb --out build/signoff-early
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $((SECONDS / 60)) min"
 test "$failed" -eq 0

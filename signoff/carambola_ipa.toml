@@ -69,10 +69,3 @@ reason = "a beat carries twelve 10-bit samples in bits 119 to 0, and bits 127 to
 what = "constant_output"
 names = ["cand_data[86]", "cand_data[87]", "cand_data[88]", "cand_data[89]", "cand_data[90]", "cand_data[91]", "cand_data[92]", "cand_data[93]", "cand_data[94]", "cand_data[95]"]
 reason = "record bits 95 to 86 are zero (specification, record format)"
-
-# FRAME_ERRORS past its carry at 4,095 needs 4,100 padded tiles, about 4.3 million core cycles, so this run counts
-# for coverage and mutants only and stays out of the netlist runs
-[[extra_bench]]
-top = "carambola_ipa_tb"
-files = ["tb/carambola_ipa_tb.sv"]
-plusargs = ["+test=frame_carry"]
