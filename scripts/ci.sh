@@ -22,6 +22,7 @@ step() {
 
 # The check must see a bad floorplan
 floorplan_fault() {
+  local name
   openroad -no_init -exit scripts/floorplan_fault.tcl > build/flow/floorplan_fault.log 2>&1 || return 1
   if CHECK_DB=build/flow/bad_place.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/flow/bad_check.log 2>&1; then
     echo "the floorplan check passed a bad floorplan"
