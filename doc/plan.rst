@@ -960,10 +960,18 @@ counters. Each run is chosen by ``+test=NAME``.
        an early ``tlast`` while a record is held, and ``tuser`` after a missing
        ``tlast``.
 
-A further run, ``frame_carry``, sends 4,100 single-beat tiles and reads
-FRAME_ERRORS past the carry out of its low twelve bits. Every tile is padded to
-full size, which makes the run about 4.3 million core cycles long, so it counts
-for coverage and mutants and is not repeated on the netlists.
+The twelve runs do not reach the carries of FRAME_ERRORS. A further run of the
+bench and a small bench of its own cover them, and CI runs both outside the
+sign-off command. The ``frame_carry`` run sends 4,100 single-beat tiles and reads FRAME_ERRORS past
+the carry out of its low twelve bits. Every tile is padded to full size, which
+makes the run about 4.3 million core cycles long, so it runs once on the RTL
+and not on the netlists. The carry into bit 16 would need 65,536 such tiles, so
+``tb/counter_carry_tb.sv`` loads the counter instead, to 4,093 and to 65,533,
+and sends four faulty tiles from each load. It reaches the counter by its
+hierarchical name, which the sign-off command does not allow in a bench and
+which its mutated netlists do not have. ``make check-counter-carry`` runs it, and
+``make check-counter-carry-fault`` must see it fail on a copy of the counters
+with the carry into bit 16 held at 0.
 
 Every run with ``cand_ready`` held high asserts the tile-end bound. The
 project's own checks cover what the sign-off command does not measure: the

@@ -156,3 +156,12 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,061 (final)
+   * - `FRAME_ERRORS carries and CI time <13_bench_carry.rst>`_
+     - 910b0bc
+     - RTL bench, coverage and mutants, CI through placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -28,8 +28,9 @@ gives SIGNOFF PASS at every mode and corner with every one of the project's
 own checks passing, so the block is signed off. `signoff run --release` also
 gives SIGNOFF PASS (29 checks, with the record within 2%). At a release the
 extra bench run does not count, so the mutants check reads 28 of 30, which
-still meets its bars. The later commits change documents and pictures only
-([run 12](runs/12_release.rst)).
+still meets its bars ([run 12](runs/12_release.rst)). The later commits
+change documents, pictures, the FRAME_ERRORS carry benches and CI, and leave
+the RTL, flow and constraints as released ([run 13](runs/13_bench_carry.rst)).
 
 ## Targets and results
 
@@ -51,19 +52,20 @@ model, so those figures are estimates.
 | Static IR drop | at most 3% | 1.89% (13.2 mV) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
 | Clock spread at the flops (own) | at most 60 ps | 45.3 ps at SS, 32.1 ps at FF |
-| Mutants | bars of the sign-off command | 29 of 30, 20 of 20 in control logic |
+| Mutants | bars of the sign-off command | 28 of 30 at the release and in CI from 910b0bc (runs/13), 20 of 20 in control logic |
 | Power (workload) | reported | 90.6 mW at TT, 75.2 mW of it in the register files |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), own checks pass |
 
 ## Status
 
 Signed off: specification, model, RTL (frozen at commit 7aa52a2), bench
-(twelve runs and one extra run, coverage 100% of lines and 99.7% of branches
-with no exclusions), constraints for `func` and `shift`, the flow from RTL to
-a routed GDS with the hold ECO stage and the hand-off views, setup and hold in
-both modes at every corner, static IR drop, slew and capacitance, DRC and LVS,
-and the project's own checks: floorplan and scan targets, scan shift through
-every chain, reset simulation, shares and clock spread. `signoff/pending` is
+(twelve runs, coverage 100% of lines and 99.7% of branches with no exclusions,
+and two FRAME_ERRORS carry benches run by CI), constraints for `func` and
+`shift`, the flow from RTL to a routed GDS with the hold ECO stage and the
+hand-off views, setup and hold in both modes at every corner, static IR drop,
+slew and capacitance, DRC and LVS, and the project's own checks: floorplan and
+scan targets, scan shift through every chain, reset simulation, shares and
+clock spread. `signoff/pending` is
 empty. The block is one level, so flat timing across a hierarchy does not
 apply.
 
@@ -74,10 +76,13 @@ more than 15 ps from the mean to a tree net of the right arrival (runs 11 and
 
 Open and known weak points:
 
-- One mutant survives, the carry into bit 16 of FRAME_ERRORS, which first
-  shows at 65,536 faulty tiles, over an hour of simulation (runs/09). The
-  `frame_carry` run, which kills the carry at 4,095, is an extra bench run and
-  so does not count at a release. It adds about 20 minutes to CI.
+- The sign-off command's mutants check reads 28 of 30 (commit 910b0bc,
+  runs/13). Survivors 6 and 30 are the FRAME_ERRORS carries at 4,095 and into
+  bit 16. The project's own benches catch both, as shown on hand-made mutants:
+  the `frame_carry` run counts 4,100 faulty tiles from reset, and
+  `tb/counter_carry_tb.sv` loads the counter below each carry. Neither fits the
+  command. `frame_carry` is 4.3 million cycles, and the command's mutated
+  netlist has no register names to load, so CI runs both benches on their own.
 - The delay cell fallback of the hold ECO routed clean on a copy of run 08's
   database (runs/10), but has not been through sign-off, and this layout did
   not need it.
@@ -99,12 +104,17 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing (about 30 minutes):
+The test command, run by CI on every landing (about 19 minutes at
+`THREADS=6` from an empty build folder, commit 910b0bc, runs/13):
 
     make ci
 
 It runs the model's tests, `signoff run signoff/carambola_ipa.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, the floorplan
+lock,design,bench,coverage,mutants`, the bench's `frame_carry` run
+(`tb/run_bench.sh frame_carry`, 4,100 faulty tiles), the FRAME_ERRORS carry
+bench `make check-counter-carry` and its fault test `make
+check-counter-carry-fault` (the carry into bit 16 held at 0 in a copy of the
+counters, which must fail), the flow through placement, the floorplan
 and scan check (and the same check on a deliberately bad floorplan, which must
 fail), the project's own checks on the placed design (utilization, outline,
 SLVT and clock-gated shares; a four-state reset simulation in Icarus; a shift
