@@ -8,19 +8,21 @@ failed=0
 
 step() {
   local name=$1
+  local start=$SECONDS
   shift
   echo "== $name"
   if "$@"; then
     passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed, $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    echo "== $name: FAILED"
+    echo "== $name: FAILED, $((SECONDS - start)) s"
   fi
 }
 
 # The check must see a bad floorplan
 floorplan_fault() {
+  local name
   openroad -no_init -exit scripts/floorplan_fault.tcl > build/flow/floorplan_fault.log 2>&1 || return 1
   if CHECK_DB=build/flow/bad_place.odb openroad -no_init -exit scripts/check_floorplan.tcl > build/flow/bad_check.log 2>&1; then
     echo "the floorplan check passed a bad floorplan"
@@ -33,15 +35,19 @@ floorplan_fault() {
 }
 
 mkdir -p build
+threads=${THREADS:-8}
 step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
-step function signoff run signoff/carambola_ipa.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step frame_carry tb/run_bench.sh frame_carry
+step counter_carry make check-counter-carry
+step counter_carry_fault make check-counter-carry-fault
 step place make place
 step floorplan make check-floorplan
 step floorplan_fault floorplan_fault
 step shares make check-shares
 step reset make check-reset
 step scan make check-scan
-step early signoff run signoff/carambola_ipa.toml --early build/flow/place.odb --out build/signoff-early
+step early signoff run signoff/carambola_ipa.toml -j "$threads" --early build/flow/place.odb --out build/signoff-early
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $((SECONDS / 60)) min"
 test "$failed" -eq 0
