@@ -1,0 +1,93 @@
+include = "signoff/carambola_ipa.limits.toml"
+name = "carambola_ipa-tile_end_max"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement, so scan_in is unread and scan_out tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, taken into the core clock by its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.enable", "u_ahb_regs.clear_request", "u_ahb_regs.snapshot_request"]
+reason = "CTRL enable, the counter clear request and the snapshot request are hclk levels into two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.rst", "u_core_counters.busy", "u_sync_control.q[0]", "u_core_counters.snapshot_ack", "u_core_counters.clear_ack"]
+reason = "core reset, busy, enabled and the snapshot and clear acknowledges are clk levels into two-flop synchronizers on hclk for STATUS and the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_counters.snapshot_data"]
+to = ["u_ahb_regs.shadow"]
+reason = "the counter snapshot stays in its holding register from capture until the next request, and the shadows load it only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and IDLE and BUSY alike, so only htrans[1] is read (interface, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "CTRL is the only writable register and uses bits 0 (ENABLE) and 1 (CLEAR); the other write data bits are ignored (interface, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "a beat carries twelve 10-bit samples in bits 119 to 0, and bits 127 to 120 are ignored (interface, tile input)"
+
+[[allow]]
+what = "constant_output"
+names = ["cand_data[86]", "cand_data[87]", "cand_data[88]", "cand_data[89]", "cand_data[90]", "cand_data[91]", "cand_data[92]", "cand_data[93]", "cand_data[94]", "cand_data[95]"]
+reason = "record bits 95 to 86 are zero (specification, record format)"
+
+# Release 1.1 against the signed-off layout of release 1.0
+# The script removes the fillers and places them again around the new cells, and the gates listed below
+# drove only the replaced cones of the register slave, so the sweep removes them.
+[frozen]
+start = "build/start/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "functional ECO: the fillers are placed again around the new cells"
+
+[[goal]]
+figure = "cells_added"
+max = 560
+
+[[goal]]
+figure = "cells_removed"
+max = 160
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3200
