@@ -253,3 +253,133 @@ Architecture changes
      - The drain of a block row starts only when every bank has set its done
        bit for that set.
      - ``late_updates`` (a backlog in bank 7 at the end of every block row)
+
+Later changes
+=============
+
+TILE_END_MAX (release 1.1) was reviewed before its patch was written, from the
+requirements and the change's plan alone: its specification text, the RTL
+structure, and how the change is placed, scanned, routed and signed off on the
+layout of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Hold repaired only before routing. Detailed routing moves an arrival or
+       a long port wire by up to 20 ps, so a new shift link repaired to +6 ps
+       on estimates can end at -14 ps at FF.
+     - serious
+     - The ECO's routed database goes through the hold ECO stage of the flow
+       (routed extraction, both modes, both corners) with a 6 ps margin, then
+       the final stage.
+     - routed timing of release 1.1, run 14
+   * - 2
+     - The ``registers`` run of 1.0 expects ERROR at 0x20.
+     - minor
+     - The patched bench takes 0x20 as mapped and 0x24 as the first ERROR.
+     - ``registers``
+   * - 3
+     - The 1.0 documents keep "eight register offsets", ERROR from 0x20, "all
+       six" counters and shadows, and the reset and request tables without the
+       new register.
+     - minor
+     - Interface and specification edited for the nine registers, with a
+       section of their own for the tile end register.
+     - documents
+   * - 4
+     - Every register of the two edited modules taken as changed would tear out
+       the six incrementers and the read mux, about 600 endpoints.
+     - minor
+     - ``eco/cones.py`` compares each register and gate input of the two
+       netlists and proves the restructured ones with Yosys: 130 differ in
+       structure, 36 in function, 81 are new.
+     - ``equiv`` of release 1.1, goals ``cells_added`` and ``cells_removed``
+   * - 5
+     - New scan flops scattered between flops of other gates add up to 124 shift
+       links that cross the tree near its root.
+     - minor
+     - Bits behind an existing gate go between two flops of that gate, and the
+       flops of a new gate or of the bare clock as one group at a boundary
+       between two gates of a chain of their clock.
+     - scan shift check of release 1.1, routed hold
+   * - 6
+     - Clock pins of the new flops left open. The three port event flops have
+       no gate; 16 new bits on one leaf double its load; the new gates drive up
+       to 16 flops without a root buffer.
+     - minor
+     - Ungated flops join the nearest ungated leaf within 10 ps of the mean.
+       No leaf takes more than three new flops. A new gate with more than eight
+       flops is ICGx4, and its clock pin goes to the ungated net within 40 um
+       whose arrival puts its flops on the mean.
+     - own clock check, sign-off ``clocks`` and ``electrical``
+   * - 7
+     - The window gate's enable has no reset term.
+     - minor
+     - None needed. The gate feeds only the window count, which has no reset.
+       The window flag itself is a plain flop with a reset.
+     - four-state reset simulation
+   * - 8
+     - The reason for not measuring short tiles gave "about 1,100 cycles". A
+       single-beat tile is padded through 1,056 issue cycles and then takes the
+       tile-end path.
+     - minor
+     - The text gives about 1,200 cycles or more.
+     - documents
+   * - 9
+     - End-of-run reads miss a wrong measurement that stays below the maximum:
+       ``tlast`` on beat 362 then a stray ``tlast``, a single-beat tile as beat
+       363, 363 stray beats after a core reset, ``tlast`` on beat 364, and the
+       saturation boundary.
+     - minor
+     - Each case runs alone after a CLEAR, must read 0, and a normal tile
+       behind it must read its exact tile end. Tiles are held to exactly
+       65,534, 65,536 and 65,535 cycles.
+     - ``registers``
+   * - 10
+     - The wider index can alias: a write to 0x20 taken as CTRL, the read of
+       0x20 behind a CTRL write, small transfers at 0x21 to 0x23, addresses
+       that alias 0x20 in the low bits.
+     - minor
+     - The decode was right as written. Each case is tested.
+     - ``registers``
+   * - 11
+     - The 6 ps hold margin reaches every endpoint of 1.0, with no count.
+     - minor
+     - Counted on the routed database of 1.0: one endpoint is under 6 ps in
+       either mode (bank 1, +4.1 ps at FF). The goal on added cells allows for
+       it.
+     - goal ``cells_added``
+   * - 12
+     - The frozen table cannot hold neighbours' wires, resized or swapped
+       drivers, clock arrivals, the grid or the fillers.
+     - minor
+     - Placement, ports, pins, pin order and outline are kept, fillers are
+       excepted by name, and the gates that the sweep removes are listed. Wires
+       and arrivals are judged by the timing and clock checks.
+     - ``frozen``, goal ``nets_rerouted``
+   * - 13
+     - The overlap argument counted 48 records for block rows 0 to 4. They are
+       50 (40 8x8, 8 16x16 and 2 32x32).
+     - minor
+     - The figure is 50. The argument holds.
+     - bench overlap assertion in every run
+   * - 14
+     - The sign-off plan left out crossings and port skew, which the change
+       touches (16 new holding-register bits, new loads on the tile ports).
+     - minor
+     - The crossings entry names the holding register and the shadow as a
+       whole, so the new bits are listed. Both checks run on release 1.1.
+     - ``crossings``, ``clocks`` of release 1.1
+   * - 15
+     - Underspecified: when a CLEAR takes effect, as seen at the ports.
+     - minor
+     - The bench accepts either outcome for a tile that completes within five
+       core cycles of the CLEAR write, as for the counters.
+     - ``registers``

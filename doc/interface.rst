@@ -256,7 +256,7 @@ of single transfers.
    * - Transfer
      - Response
      - Effect
-   * - Word (``hsize`` = 2) read of one of the eight register offsets
+   * - Word (``hsize`` = 2) read of one of the nine register offsets
      - OKAY, no wait state
      - ``hrdata`` gives the register
    * - Word write to CTRL
@@ -265,7 +265,7 @@ of single transfers.
    * - Word write to a read-only register
      - OKAY, no wait state
      - none
-   * - Any other ``hsize``, or any other address (an unaligned one or 0x20 to
+   * - Any other ``hsize``, or any other address (an unaligned one or 0x24 to
        0xFFF)
      - ERROR
      - none
@@ -333,9 +333,15 @@ Register map
      - 0
      - ``clk`` cycles in which the issue point has a segment ready but is held
        by the stop or by a set that is not yet released
+   * - 0x20
+     - TILE_END_MAX
+     - RO
+     - 0
+     - bits 15:0 the largest tile end of a measured tile, saturating at
+       0xFFFF, bits 31:16 read 0 (release 1.1 only)
 
 A write to CTRL sets ENABLE from bit 0 in every case. Writing 1 to CLEAR clears
-all six counters once, and CLEAR always reads 0. A clear that must leave the
+all six counters and TILE_END_MAX once, and CLEAR always reads 0. A clear that must leave the
 block running therefore writes 0x3. The core sees a new ENABLE within four
 ``clk`` cycles after the write, and samples it only between tiles.
 
@@ -348,13 +354,60 @@ CTRL whether or not the core is in reset. The three bits cross separately, so
 for a few cycles a read can show them out of step with each other.
 
 The six counters are 32 bits wide, count in the core domain and wrap from
-0xFFFFFFFF to 0. A core reset and a CLEAR set them to 0. The ``hclk`` side
-keeps a shadow of all six and refreshes it continuously through the snapshot
-handshake, and a read returns the shadow. All six shadows come from the same
-``clk`` cycle, and a shadow is never more than 16 ``hclk`` cycles old when it is
+0xFFFFFFFF to 0. A core reset and a CLEAR set them, and TILE_END_MAX, to 0.
+The ``hclk`` side keeps a shadow of all seven and refreshes it continuously
+through the snapshot handshake, and a read returns the shadow. All seven
+shadows come from the same ``clk`` cycle, and a shadow is never more than 16 ``hclk`` cycles old when it is
 read. A read whose address phase comes at least 32 ``hclk`` cycles after a
 CLEAR write, or after the end of a core reset, returns counts made after that
 point.
+
+Tile end register
+=================
+
+TILE_END_MAX exists from release 1.1 on. It lets the firmware see how close
+the block runs to its tile slot while the encoder cores hold ``cand_ready``
+low. The tile end of a tile is the number of ``clk`` cycles from the handshake
+of its last input beat to the handshake of its 85th record, which is its 64x64
+record. If the last beat transfers at edge e0 and the 64x64 record at edge e1,
+the tile end is e1 - e0. This is the figure that the specification's 192-cycle
+bound limits, so with ``cand_ready`` held high the workload reads 143. With
+``cand_ready`` low the records wait, and the tile end includes the wait.
+
+Only normal tiles are measured, which are tiles with ``tuser`` on beat 1,
+``tlast`` on beat 363 and no other ``tuser`` or ``tlast`` beat. Faulty tiles
+are counted in FRAME_ERRORS and are not measured, for three reasons. A short
+tile is padded inside the block after its last beat, so its records leave
+about 1,200 cycles or more after that beat at 4 lanes, a time set by the
+padding and not by the output. A tile ended by a ``tuser`` beat has no
+``tlast`` beat. The ``tlast`` beat of a long tile comes after beat 363 and may
+come after its records have left. The block frames the beats again as they
+transfer at the port, by the rules of the specification, Tile input. A
+``tuser`` beat opens a tile as beat 1, a ``tlast`` beat before beat 363 or a
+``tuser`` beat inside a tile ends it as short, beat 363 ends it, and beats
+outside a tile are dropped. A tile is measured when its beat 363 transfers
+with ``tlast``. Stray beats, and the beats dropped after a core reset until
+the next ``tuser`` beat, never start a measurement.
+
+Records leave in tile order, so the first 64x64 record after the last beat of
+a measured tile is that tile's own. At most one measured tile is between its
+last beat and its 64x64 record at any time. The last beat of the next tile
+can only transfer once that tile's block row 7 is being issued, which needs
+its block row 5 drained, and that in turn needs the 50 records of its block
+rows 0 to 4 built behind the earlier tile's 64x64 record. Selection and the
+16-record queue cannot hold them, so the earlier tile's 64x64 record has
+left. A faulty tile can overlap a measured one, for example a short tile whose
+``tlast`` transfers while the records of a measured tile still wait behind
+``cand_ready`` low. It starts no measurement, and its own 64x64 record is
+ignored.
+
+The count stops at 0xFFFF, so a tile whose 64x64 record leaves 65,535 or more
+cycles after its last beat reads 0xFFFF. A CLEAR sets the register to 0 in the
+same core cycle as the counters. A measured tile whose last beat came before
+the clear and whose 64x64 record leaves after it is measured in full, because
+its count does not stop. A snapshot taken while a measured tile is in flight
+gives the largest tile end of the tiles completed before it, and the tile in
+flight shows in the first snapshot after its 64x64 record.
 
 Resets
 ======
@@ -390,11 +443,15 @@ logic behind it is in reset.
    * - STATUS
      - CORE_RESET 1, BUSY 0, ENABLED follows CTRL
      - live levels, served again after the reset
-   * - Counters
+   * - Counters and TILE_END_MAX
      - set to 0, counting stops until the reset ends, reads return the last
        snapshot completed before the reset
      - keep counting, shadows read 0 until the first snapshot after the reset
        completes, within 32 ``hclk`` cycles
+   * - Tile end measurement
+     - the measurement of the tile in flight is dropped with the tile, and the
+       port framing restarts, so beats are dropped until a ``tuser`` beat
+     - goes on, and the next snapshot shows the core's value again
 
 After ``rst_n`` rises, a beat offered in the first cycle waits and is taken
 later. After ``hresetn`` rises, the first address phase sampled at an ``hclk``
@@ -414,6 +471,12 @@ as follows.
      - Outcome
    * - A counter is cleared (CLEAR or core reset) in the cycle it counts
      - The clear wins and that count is lost.
+   * - TILE_END_MAX is cleared in the cycle that a 64x64 record of a measured
+       tile transfers
+     - The clear wins and that tile end is lost.
+   * - A CLEAR while a measured tile is between its last beat and its 64x64
+       record
+     - The tile is measured in full when its 64x64 record transfers.
    * - Two CLEAR writes back to back
      - Each clears the counters once. The second waits in the slave until the
        first has been acknowledged, so the counters are cleared twice a few

@@ -611,6 +611,14 @@ few steps before the last segment. The table therefore holds at both lane
 counts. The bench measures 143 cycles on the workload and 167 on the
 ``conflicts`` tiles at 4 lanes (165 and 171 at 8 lanes).
 
+Release 1.1 adds the read-only register TILE_END_MAX, which holds the
+largest tile end of any normal tile since the last core reset or CLEAR,
+measured from the handshake of its last beat to that of its 64x64 record in
+``clk`` cycles, whatever ``cand_ready`` does, and saturating at 0xFFFF.
+Which tiles are measured, and what a CLEAR, a snapshot or a reset does to a
+measurement in flight, is given in Carambola-IPA ports and registers, Tile end
+register.
+
 Resets, enable and crossings
 ============================
 
@@ -625,7 +633,7 @@ reaches every flop whatever the enables do.
 ``rst_n`` is asynchronous and goes through a two-flop synchronizer on ``clk``.
 A core reset alone drops the tile in flight, empties the pipeline, the bank
 queues and the record queue, sets every fresh bit and frees both sets, clears
-the six counters and the tile number, and holds ``s_axis_tready`` and
+the six counters, TILE_END_MAX (release 1.1) and the tile number, and holds ``s_axis_tready`` and
 ``cand_valid`` low until it ends. The register slave keeps its values and keeps
 serving the bus.
 
@@ -654,9 +662,9 @@ counter snapshot        clk to hclk    request toggle (hclk to clk) and acknowle
                                        register while the hclk side copies it
 ======================  =============  ===============================================
 
-The ``hclk`` side keeps a shadow copy of all six counters and refreshes it
-continuously. The core side loads its holding register with all six counters in
-one cycle, only in answer to a request and never while in reset. The ``hclk``
+The ``hclk`` side keeps a shadow copy of all six counters, and from release
+1.1 of TILE_END_MAX, and refreshes it continuously. The core side loads its
+holding register with all of them in one cycle, only in answer to a request and never while in reset. The ``hclk``
 side copies the holding register when the acknowledge arrives, and skips the
 copy on the first handshake after its own reset, so a copy never mixes values
 from before and after a reset on either side.
@@ -937,7 +945,14 @@ counters. Each run is chosen by ``+test=NAME``.
        the first ``hclk`` cycle after it.
    * - ``registers``
      - Every register, size and error response, CLEAR in traffic and idle,
-       ENABLE cleared mid-tile.
+       ENABLE cleared mid-tile. From release 1.1, TILE_END_MAX on the
+       ``tile_end_max`` tiles: measured tiles held at the output while stray
+       beats, short tiles by ``tlast`` and by ``tuser`` and the excess beats of
+       a long tile pass the port, a CLEAR, a snapshot and a fabric reset during
+       a hold, holds of exactly 65,534, 65,536 and 65,535 cycles, ``tlast`` on
+       beat 362 before a stray ``tlast``, a single-beat tile as beat 363, 363
+       stray beats after a core reset, ``tlast`` on beat 364, core resets with
+       a tile held and after beat 360, and the decode around 0x20.
    * - ``frame_errors``
      - Short tiles by ``tlast`` and by ``tuser``, long tiles, a single-beat
        tile and stray beats.
@@ -973,7 +988,11 @@ which its mutated netlists do not have. ``make check-counter-carry`` runs it, an
 ``make check-counter-carry-fault`` must see it fail on a copy of the counters
 with the carry into bit 16 held at 0.
 
-Every run with ``cand_ready`` held high asserts the tile-end bound. The
+Every run with ``cand_ready`` held high asserts the tile-end bound. From
+release 1.1, every run also measures the tile end of each normal tile at the
+ports and compares the largest with TILE_END_MAX at its end. Where
+``cand_ready`` stays high, the register must equal the run's worst tile end.
+The
 project's own checks cover what the sign-off command does not measure: the
 floorplan and scan targets, a shift simulation through every chain, a
 four-state reset simulation, the SLVT and clock-gated shares, and skew and
