@@ -34,10 +34,21 @@ floorplan_fault() {
   grep -c '^FAIL' build/flow/bad_check.log
 }
 
+# Release 1.1 in its patched copy: model tests, bench, coverage and mutants on the patched RTL
+tile_end_max_function() {
+  make --no-print-directory eco-apply ECO=tile_end_max > build/eco_apply.log 2>&1 || { tail -n 5 build/eco_apply.log; return 1; }
+  (cd build/eco/tile_end_max &&
+    "$python" -m pytest -q -p no:cacheprovider tests/test_model.py &&
+    signoff run signoff/carambola_ipa_tile_end_max.toml -j "$threads" --only design,bench,coverage,mutants \
+      --out build/signoff-ci)
+}
+
 mkdir -p build
 threads=${THREADS:-8}
 step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
 step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step tile_end_max_lock signoff run signoff/carambola_ipa_tile_end_max.toml --only lock --out build/signoff-ci-tile-end-max
+step tile_end_max_function tile_end_max_function
 step frame_carry tb/run_bench.sh frame_carry
 step counter_carry make check-counter-carry
 step counter_carry_fault make check-counter-carry-fault
