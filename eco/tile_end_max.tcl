@@ -721,6 +721,26 @@ dict for {chain added} $chain_added {
   puts "ECO: chain $chain has [expr {[llength [lindex $chains $chain]] + $added}] flops"
 }
 
+# Chain table for the shift simulation, in the form of the scan step's report
+set report [open $build/scan_chains.rpt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order {}
+  set si [scan_successor [[$block findBTerm scan_in\[$chain\]] getNet]]
+  while {$si ne ""} {
+    set flop [$si getInst]
+    lappend order $flop
+    set si [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $order] > $chain_limit} {
+    error "eco: chain $chain has [llength $order] flops"
+  }
+  puts $report "chain $chain clock [lindex $chain_roots $chain] length [llength $order]"
+  foreach flop $order {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+
 # Nets to route again
 # New and changed nets, nets that lost a removed cell, the clock leaves that took new flops, and the signal
 # nets of every cell within a row of a new cell, whose pin access the new cell may block.
