@@ -85,8 +85,7 @@ GDS and the views then follow as in the final stage, written to the copy's
 fan-in cones of the changed registers from the new netlist into the database
 (register names match, gate and net names do not) and removes the gates that
 no longer drive anything. A metal-only change can only reconnect cells that
-are already placed, because the layout has no spare cells. make gets a target
-for the script when the first change is written.
+are already placed, because the layout has no spare cells.
 
 The change has its own sign-off configuration, a variant of the block that
 includes the same locked limits and adds a ``[frozen]`` table against the
@@ -122,3 +121,50 @@ cells of the start database. ``frozen`` reports ``cells_added``,
 and the goals bound those that the change should not exceed. Once a change is
 written, ``make signoff`` must build it and run its configuration after the
 block's own.
+
+TILE_END_MAX
+============
+
+Release 1.1 is the first change made this way. ``make tile-end-max`` exports
+the checkout with ``eco/tile_end_max.patch`` applied to
+``build/eco/tile_end_max``, synthesizes the patched RTL there with the frozen
+synthesis script, and then builds the layout in three stages, each of which
+runs again only when the content of its inputs changes:
+
+=========  =======================================================================
+Stage      Work
+=========  =======================================================================
+route      ``eco/cones.py`` writes the edit list, and ``eco/tile_end_max.tcl``
+           applies it to the signed-off ``final.odb`` and routes the changed nets
+eco        the hold ECO stage of the flow, with a margin of 6 ps
+final      the final stage of the flow: fill, extraction, netlist, constraints
+=========  =======================================================================
+
+``eco/cones.py`` looks at every register and clock gate input of the two
+netlists, matched by register name without Yosys's cell-type suffix. ABC maps
+the whole block afresh, so in the two edited modules (``ipa_core_counters``
+and ``ipa_ahb_regs``) 130 inputs differ in structure. Yosys proves 96 of them
+equal, which leaves 36 that changed function (the read data, the response and
+error flops and the read data gate), and 81 new ones. Their cones, 368 logic
+cells, are copied with the 78 new flops and three new clock gates. Outside the
+two modules the RTL is the same, so the script does not look there.
+
+The database script places each new cell at the centre of the pins it joins
+and legalizes it with every other cell locked. A new flop behind an existing
+gate takes the nearest leaf of that gate's tree, a flop on the bare clock the
+nearest ungated leaf within 10 ps of the mean arrival, and no leaf takes more
+than three new flops. A new gate moves to the ungated tree net within 40 um
+whose signed-off arrival puts its flops on the mean, as the clock tree stage
+does for every gate, and one with more than eight flops is ``ICGx4``. The new
+flops go into chains of their own clock: bits behind an existing gate between
+two flops of that gate, and the flops of a new gate, or of the bare clock, as
+one group at a boundary between two gates. The shift paths then cross the
+tree near its root no more often than before. The script writes the changed
+chain table for the shift simulation and a list of the cells it added and
+removed.
+
+``make tile-end-max-views`` writes the stream, the picture and the views in
+the copy, and ``make signoff`` runs ``tile-end-max-signoff`` after the block's
+own sign-off: the lock is compared from the repository's root, the rest of
+``signoff/carambola_ipa_tile_end_max.toml`` runs in the copy, and the own
+checks run there on the changed layout.

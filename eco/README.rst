@@ -3,7 +3,8 @@ Changes after sign-off
 ======================
 
 This folder holds the changes made to the signed-off block after its RTL and
-flow scripts were frozen. There are none yet. A change named NAME consists of:
+flow scripts were frozen. The first is ``tile_end_max`` (release 1.1), which
+adds the register TILE_END_MAX. A change named NAME consists of:
 
 =====================================  ==========================================
 File                                   Contents
@@ -21,3 +22,8 @@ missing or leaves a reject. ``rtl/`` and ``flow/`` are never patched in
 place, so make keeps rebuilding the signed-off database from them. The steps
 of the script and the sign-off configuration are described in Engineering
 changes, Later changes.
+
+``cones.py`` serves every functional change. It compares the synthesized
+netlists of the frozen and the patched RTL and writes the edit list that the
+change's script applies to the database. ``picture.py`` draws the die with the
+change's cells marked.
