@@ -77,8 +77,25 @@ reason = "record bits 95 to 86 are zero (specification, record format)"
 [frozen]
 start = "build/start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "functional ECO: the fillers are placed again around the new cells"
+except = [
+  "FILLER_*", "_057226_", "_058999_", "_059003_", "_059026_", "_059029_", "_071790_", "_071797_",
+  "_071798_", "_071799_", "_071806_", "_071807_", "_071808_", "_071809_", "_071810_", "_071811_",
+  "_071812_", "_071813_", "_071814_", "_071815_", "_072016_", "_072017_", "_072018_", "_072019_",
+  "_072020_", "_072021_", "_072022_", "_072023_", "_072024_", "_072025_", "_072026_", "_072027_",
+  "_072028_", "_072029_", "_072030_", "_072031_", "_072032_", "_072033_", "_072034_", "_072035_",
+  "_072036_", "_072037_", "_072038_", "_072039_", "_072040_", "_072041_", "_072042_", "_072043_",
+  "_072044_", "_072045_", "_072046_", "_072047_", "_072048_", "_072049_", "_072050_", "_072051_",
+  "_072052_", "_072053_", "_072054_", "_072055_", "_072056_", "_072057_", "_072058_", "_072059_",
+  "_072060_", "_072061_", "_072062_", "_072063_", "_072064_", "_072065_", "_072066_", "_072067_",
+  "_072068_", "_072069_", "_072070_", "_072071_", "_072072_", "_072073_", "_072074_", "_072075_",
+  "_072076_", "_072077_", "_072078_", "_072079_", "_072080_", "_072081_", "_072082_", "_072083_",
+  "_072084_", "_072085_", "_072086_", "_072087_", "_072088_", "_072089_", "_072090_", "_072091_",
+  "_072092_", "_072093_", "_072094_", "_072095_", "_072096_", "_072097_", "_072098_", "_072099_",
+  "_072100_", "_072101_", "_072102_", "_072103_", "_072104_", "_072105_", "_072106_", "_072107_",
+  "_072108_", "_072109_", "_072110_", "_072111_", "_072112_", "_072113_", "_072114_", "_072115_",
+  "place4755", "place4756", "place4757", "place4758", "place4759", "place4760"
+]
+reason = "functional ECO: the fillers are placed again around the new cells, and the 125 gates listed after them drove only the replaced cones of the read data, response and error flops and of the read data gate (eco/tile_end_max.tcl writes them to tile_end_max_cells.txt)"
 
 [[goal]]
 figure = "cells_added"
