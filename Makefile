@@ -165,13 +165,14 @@ tile-end-max-synth: $(BUILD)/final.odb
 	$(MAKE) --no-print-directory eco-apply ECO=tile_end_max
 	$(MAKE) --no-print-directory -C $(TEM) synth
 
-# The DRT-1231 retries work as in the hold ECO stage, with the pins listed in route_access.txt.
+# The DRT-1231 retries work as in the hold ECO stage, with the pins listed in route_access.txt. The list is
+# kept from one run of the stage to the next, so a run after a small change of the script starts with the
+# nets that the last one had to route again.
 $(TEM_FLOW)/route.odb: $(TEM_FLOW)/route.sum
 	python3 eco/cones.py $(BUILD)/synth.v $(TEM_FLOW)/synth.v --liberty $(TEM_LIBS) \
 	  --scope u_core_counters. u_ahb_regs. --out $(TEM_FLOW)/edits.txt
 	mkdir -p $(TEM_FLOW)/../start
 	cp $(BUILD)/final.odb $(TEM_FLOW)/../start/final.odb
-	@rm -f $(TEM_FLOW)/route_access.txt
 	@for attempt in 1 2 3 4; do \
 	  start=$$(date +%s); \
 	  if env BUILD=$(TEM_FLOW) THREADS=$(ROUTE_THREADS) START_DB=$(BUILD)/final.odb START_SPEF=$(BUILD)/final_ss.spef \

@@ -635,6 +635,32 @@ foreach order $chains {
   lappend chain_gates [lmap flop $order {clock_gate_of [$flop findITerm CLK]}]
 }
 
+# Scan enable
+# Each new flop takes the scan enable leaf of its nearest existing flop, and no leaf takes more than two
+# new flops, since the leaves were sized for their own loads.
+set enable_leaves {}
+foreach order $chains {
+  foreach flop $order {
+    lappend enable_leaves [list [$flop getLocation] [[$flop findITerm SE] getNet]]
+  }
+}
+set enable_use [dict create]
+proc scan_enable_leaf {flop} {
+  global enable_leaves enable_use
+  set location [$flop getLocation]
+  set ranked {}
+  foreach item $enable_leaves {
+    lassign $item place net
+    if {[dict exists $enable_use [$net getName]] && [dict get $enable_use [$net getName]] >= 2} {
+      continue
+    }
+    lappend ranked [list [distance_um $place $location] $net]
+  }
+  set net [lindex [lsort -real -index 0 $ranked] 0 1]
+  dict incr enable_use [$net getName]
+  return $net
+}
+
 set chain_added [dict create]
 dict for {key flops} $groups {
   lassign $key kind gate root
@@ -708,7 +734,7 @@ dict for {key flops} $groups {
   $si disconnect
   foreach flop $ordered {
     [$flop findITerm SI] connect $source
-    [$flop findITerm SE] connect [[$second findITerm SE] getNet]
+    [$flop findITerm SE] connect [scan_enable_leaf $flop]
     set source [[$flop findITerm QN] getNet]
     lappend touched [$source getName]
   }

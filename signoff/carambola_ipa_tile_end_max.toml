@@ -72,13 +72,12 @@ names = ["cand_data[86]", "cand_data[87]", "cand_data[88]", "cand_data[89]", "ca
 reason = "record bits 95 to 86 are zero (specification, record format)"
 
 # Release 1.1 against the signed-off layout of release 1.0
-# The script removes the fillers and places them again around the new cells, and the gates listed below
-# drove only the replaced cones of the register slave, so the sweep removes them.
+# The gates listed below drove only the replaced cones of the register slave, so the sweep removes them.
 [frozen]
 start = "build/start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "FILLER_*", "_057226_", "_058999_", "_059003_", "_059026_", "_059029_", "_071790_", "_071797_",
+  "_057226_", "_058999_", "_059003_", "_059026_", "_059029_", "_071790_", "_071797_",
   "_071798_", "_071799_", "_071806_", "_071807_", "_071808_", "_071809_", "_071810_", "_071811_",
   "_071812_", "_071813_", "_071814_", "_071815_", "_072016_", "_072017_", "_072018_", "_072019_",
   "_072020_", "_072021_", "_072022_", "_072023_", "_072024_", "_072025_", "_072026_", "_072027_",
@@ -95,7 +94,7 @@ except = [
   "_072108_", "_072109_", "_072110_", "_072111_", "_072112_", "_072113_", "_072114_", "_072115_",
   "place4755", "place4756", "place4757", "place4758", "place4759", "place4760"
 ]
-reason = "functional ECO: the fillers are placed again around the new cells, and the 125 gates listed after them drove only the replaced cones of the read data, response and error flops and of the read data gate (eco/tile_end_max.tcl writes them to tile_end_max_cells.txt)"
+reason = "functional ECO: the 125 gates listed drove only the replaced cones of the read data, response and error flops and of the read data gate (eco/tile_end_max.tcl writes them to tile_end_max_cells.txt)"
 
 [[goal]]
 figure = "cells_added"
