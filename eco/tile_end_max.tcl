@@ -241,20 +241,6 @@ foreach item [dict get $edits leaf] {
 
 # Cells
 # New registers take the flow's scan flop, SDFHx1, under their register names, and new gates the kit's ICG.
-set gclk_nets [dict create]
-foreach item [dict get $edits pin] {
-  lassign $item name pin net
-  if {$pin eq "GCLK"} {
-    dict set gclk_nets $net $name
-  }
-}
-set gate_loads [dict create]
-foreach item [dict get $edits clock] {
-  lassign $item name net
-  if {[dict exists $gclk_nets $net]} {
-    dict incr gate_loads [dict get $gclk_nets $net]
-  }
-}
 set by_name [dict create]
 set new_insts {}
 set new_flops {}
@@ -267,11 +253,6 @@ foreach item [dict get $edits cell] {
     set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     lappend new_flops $inst
   } elseif {[string match ICG* $master]} {
-    # A gate drives its flops without the root buffer that the tree builder gave the gates of the block,
-    # so one with more than eight flops takes the x4 gate to keep its clock slew.
-    if {[dict exists $gate_loads $name] && [dict get $gate_loads $name] > 8} {
-      set master ICGx4_ASAP7_75t_L
-    }
     set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     lappend new_gates $inst
   } else {
@@ -508,6 +489,46 @@ foreach item [dict get $edits clock] {
   lappend touched $leaf
 }
 
+# Root buffers
+# As the tree builder did for every gate of the block, a new gate with more than eight flops drives them
+# through a BUFx12 at their centre, which keeps their clock slew under the kit's 60 ps (ICGx4 alone gave
+# 64.8 ps at TT on 16 flops).
+set index 0
+foreach gate $new_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] tile_end_max_clock_buffer_$index]
+  set leaf [odb::dbNet_create $block tile_end_max_clock_net_$index]
+  $leaf setSigType CLOCK
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  incr index
+}
+if {$index} {
+  legalize_new
+  global_connect
+}
+
 # New gates
 # The delay from a new gate's clock pin to its flops is timed as placed, and the gate then moves to the
 # ungated net within 40 um whose signed-off arrival puts its flops on the mean. Clock wires are estimated
@@ -518,9 +539,11 @@ foreach item $gate_taps {
   lassign $item gate clock
   set mean [dict get $clock_means $clock]
   set flop_arrivals {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend flop_arrivals [pin_arrival $iterm]
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {([$iterm isInputSignal] || [$iterm getIoType] eq "INPUT") && [is_flop [$iterm getInst]]} {
+        lappend flop_arrivals [pin_arrival $iterm]
+      }
     }
   }
   set subtree [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] - [pin_arrival [$gate findITerm CLK]]}]
