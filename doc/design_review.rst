@@ -316,8 +316,8 @@ layout of release 1.0.
      - minor
      - Ungated flops join the nearest ungated leaf within 10 ps of the mean.
        No leaf takes more than three new flops. A new gate with more than eight
-       flops is ICGx4, and its clock pin goes to the ungated net within 40 um
-       whose arrival puts its flops on the mean.
+       flops drives them through a BUFx12 root, and its clock pin goes to the
+       ungated net within 40 um whose arrival puts its flops on the mean.
      - own clock check, sign-off ``clocks`` and ``electrical``
    * - 7
      - The window gate's enable has no reset term.

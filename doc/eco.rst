@@ -155,7 +155,10 @@ gate takes the nearest leaf of that gate's tree, a flop on the bare clock the
 nearest ungated leaf within 10 ps of the mean arrival, and no leaf takes more
 than three new flops. A new gate moves to the ungated tree net within 40 um
 whose signed-off arrival puts its flops on the mean, as the clock tree stage
-does for every gate, and one with more than eight flops is ``ICGx4``. The new
+does for every gate, and one with more than eight flops drives them through a
+``BUFx12`` root at their centre, as the tree builder gave every gate of the
+block. Each new flop takes the scan enable leaf of its nearest flop, two at
+most a leaf. The new
 flops go into chains of their own clock: bits behind an existing gate between
 two flops of that gate, and the flops of a new gate, or of the bare clock, as
 one group at a boundary between two gates. The shift paths then cross the

@@ -21,6 +21,26 @@ passed. The pin, supply pin and
 Both scripts take the database and SPEF from the environment, so the same
 figures can be read off a later layout (see Rerunning the figures).
 
+Release 1.1
+===========
+
+Release 1.1 adds the register TILE_END_MAX (0x20) by a functional ECO on the
+layout of release 1.0. The ports, the pins, their order and the outline are
+those of release 1.0, which the sign-off command's frozen check holds, so an
+instance of either release fits the same place in the parent. The views of
+release 1.1 are built by ``make tile-end-max-views`` into
+``build/eco/tile_end_max/build/flow/views/``, and those of release 1.0 stay in
+``build/flow/views/``. The figures of this document are those of release 1.0
+unless a figure of release 1.1 is given beside them.
+Release 1.1 is not signed off yet, because two slew checks miss on its
+layout (run record TILE_END_MAX by functional ECO), so its views are for
+trial integration only.
+
+The firmware of each instance can read TILE_END_MAX to see how much of the
+192-cycle slot the instance used since the last CLEAR, including the time its
+records waited for ``cand_ready`` (Carambola-IPA ports and registers, Tile end
+register). A read during traffic may lag a tile by up to 16 ``hclk`` cycles.
+
 Placing two instances
 =====================
 

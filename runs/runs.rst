@@ -165,3 +165,12 @@ includes a macro path is an estimate too.
      - n/a
      - n/a
      - n/a
+   * - `TILE_END_MAX by functional ECO, and the clean rebuild <14_tile_end_max.rst>`_
+     - 2cb2be0
+     - 1.0 rebuilt to sign-off; 1.1 GDS and sign-off (SIGNOFF FAIL: two slew checks)
+     - +6.9 (sign-off SS)
+     - 0
+     - +6.1 (sign-off FF)
+     - 0
+     - 0
+     - 15,113 (final)

@@ -20,41 +20,54 @@ clocks and resets are on the south edge and the scan pins on the west edge.
 The eight bank macros stand in four facing pairs along the south edge, with the
 merge pair in the south-east corner.
 
+## Release 1.1
+
+Release 1.1 adds the read-only register TILE_END_MAX (0x20), which holds the
+largest tile end of any normal tile since the last core reset or CLEAR, so
+that the firmware can see how close each instance runs to its tile slot while
+the encoder cores hold `cand_ready` low. It is made as a functional ECO on the
+signed-off routed database of release 1.0: `rtl/`, `flow/` and `constraints/`
+stay as released, the RTL, bench and case changes are `eco/tile_end_max.patch`,
+and `eco/tile_end_max.tcl` edits a copy of the 1.0 `final.odb`
+([run 14](runs/14_tile_end_max.rst), doc/eco.rst). The register is specified
+in doc/interface.rst, Tile end register. Release 1.1 is **not signed off yet**. Its layout was built from committed files, on a build folder started empty, and the sign-off command passes 26 checks on it, equivalence with the synthesized patched RTL, the bench and gate simulation, mutants, DRC, LVS, IR drop, slack and the frozen table among them. Two checks miss and stand in `signoff/pending`: the slew of 100 pins of the new cones, which the ECO script does not yet buffer, and the clock slew of two pins on a leaf that took three new flops (run 14). `signoff run --release` was not run on release 1.1.
+
 ## Release 1.0
 
 Release 1.0 is commit c360751 (tag `v1.0`). Its layout was built from an
 empty build folder and, from a clean checkout of that commit, `make signoff`
 gives SIGNOFF PASS at every mode and corner with every one of the project's
 own checks passing, so the block is signed off. `signoff run --release` also
-gives SIGNOFF PASS (29 checks, with the record within 2%). At a release the
-extra bench run does not count, so the mutants check reads 28 of 30, which
-still meets its bars ([run 12](runs/12_release.rst)). The later commits
-change documents, pictures, the FRAME_ERRORS carry benches and CI, and leave
-the RTL, flow and constraints as released ([run 13](runs/13_bench_carry.rst)).
+gives SIGNOFF PASS (29 checks, with the record within 2%) ([run
+12](runs/12_release.rst)). A clean rebuild of the 1.0 layout from an empty
+build folder at commit 5339169 reproduced every figure of run 12 (run 14), and
+`make signoff` keeps rebuilding it unchanged.
 
 ## Targets and results
 
-Figures come from `signoff run` and the project's own checks on the layout of
-commit c360751 ([fourth full pass and release 1.0](runs/12_release.rst),
-runs/signoff.csv). Macro paths, power and IR drop use the typical-only macro
-model, so those figures are estimates.
+Figures of release 1.0 come from `signoff run` and the project's own checks on
+the layout of commit c360751 (run 12, reproduced by the clean rebuild of run
+14), and those of release 1.1 from the same on the ECO layout of commit
+2cb2be0 (run 14). Both are in runs/signoff.csv. Macro paths, power and IR
+drop use the typical-only macro model, so those figures are estimates.
 
-| Target | Specification | Result |
-|---|---|---|
-| Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056 cycles; 143 cycles (167 worst), on the final netlist as on RTL |
-| Setup, func and shift, SS/TT/FF | met | met: +9.8 ps (SS, func) |
-| Hold, func and shift, SS/TT/FF | met | met: +4.1 ps (FF), +18.8 ps (SS) |
-| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass |
-| Outline | frozen at RTL freeze, at most 27,100 um2 | die 208.224 x 130.140 um (27,098 um2), core 203.904 x 125.820 um, 47.9% at the start |
-| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.95%, 98.83% |
-| Scan | chains of at most 400 | 48 chains, 243 to 355 flops, shift passes through all |
-| Reset | no control output unknown after reset | 18 of 18 on RTL and the final netlist |
-| Static IR drop | at most 3% | 1.89% (13.2 mV) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met |
-| Clock spread at the flops (own) | at most 60 ps | 45.3 ps at SS, 32.1 ps at FF |
-| Mutants | bars of the sign-off command | 28 of 30 at the release and in CI from 910b0bc (runs/13), 20 of 20 in control logic |
-| Power (workload) | reported | 90.6 mW at TT, 75.2 mW of it in the register files |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), own checks pass |
+| Target | Specification | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056 cycles; 143 cycles (167 worst), on the final netlist as on RTL | 4 lanes; 1,056 cycles; 143 cycles (167 worst); gate simulation passes on both netlists |
+| Setup, func and shift, SS/TT/FF | met | met: +9.8 ps (SS, func) | met: +6.9 ps (SS, func) |
+| Hold, func and shift, SS/TT/FF | met (1.1: at least 6 ps) | met: +4.1 ps (FF), +18.8 ps (SS) | met: +6.1 ps (FF), +19.9 ps (SS) |
+| Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass |
+| Outline and pins | frozen at RTL freeze, at most 27,100 um2 | die 208.224 x 130.140 um (27,098 um2), core 203.904 x 125.820 um, 47.9% at the start | unchanged: the frozen check holds ports, pins, pin order, outline and the place of every untouched cell |
+| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.95%, 98.83% | 58.48%, 0.95%, 98.81% |
+| Scan | chains of at most 400 | 48 chains, 243 to 355 flops, shift passes through all | 48 chains, 259 to 374 flops, shift passes through all |
+| Reset | no control output unknown after reset | 18 of 18 on RTL and the final netlist | 18 of 18 on RTL and the final netlist |
+| Static IR drop | at most 3% | 1.89% (13.2 mV) | 1.89% (13.2 mV) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | **missed**: 100 pins of the new cones over the 0.32 ns slew limit at SS (worst 0.371 ns), pending |
+| Clock spread at the flops (own) | at most 60 ps | 45.3 ps at SS, 32.1 ps at FF | 53.6 ps at SS |
+| Mutants | bars of the sign-off command | 28 of 30 (runs/13), 20 of 20 in control logic | 29 of 30 on the patched RTL (survivor 6), 20 of 20 in control logic |
+| Change (1.1 goals) | at most 560 cells added, 160 removed, 3,200 nets rerouted | | 455 cells added, 125 removed, 3 resized, none moved, 2,858 nets rerouted |
+| Power (workload) | reported | 90.6 mW at TT, 75.2 mW of it in the register files | 90.7 mW at TT, 75.2 mW of it in the register files |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), own checks pass; `--release` 29 checks | **not signed off**: SIGNOFF FAIL, 26 passed, clocks (slew 62.4 ps at TT on 2 pins) and electrical missed, both pending |
 
 ## Status
 
@@ -83,12 +96,19 @@ Open and known weak points:
   `tb/counter_carry_tb.sv` loads the counter below each carry. Neither fits the
   command. `frame_carry` is 4.3 million cycles, and the command's mutated
   netlist has no register names to load, so CI runs both benches on their own.
-- The delay cell fallback of the hold ECO routed clean on a copy of run 08's
-  database (runs/10), but has not been through sign-off, and this layout did
-  not need it.
-- The tightest hold is +4.1 ps at FF, between the S2 and S3 clock gates of
-  bank 1, and the tightest setup is +9.8 ps on the crossbar's clock gate
-  enables (runs/12).
+- The hold ECO stage's delay cells went through sign-off for the first time on
+  release 1.1 (two cells, run 14).
+- The tightest hold of release 1.0 is +4.1 ps at FF, between the S2 and S3
+  clock gates of bank 1, and the tightest setup +9.8 ps on the crossbar's clock
+  gate enables (runs/12). Release 1.1 lifts that hold path with an RVT driver.
+- The CI run with the release 1.1 steps took 24 minutes at 8 threads from an
+  empty build folder (commit 184d8e9), on a machine that was routing at the
+  same time; 18.8 minutes before the 1.1 steps were added, on a quieter one
+  (runs/13).
+- `eco/cones.py` judges changed registers only in the modules that the patch
+  edits (`ipa_core_counters`, `ipa_ahb_regs`). The RTL of the others is the
+  same, and the sign-off command's equivalence check of the whole final
+  netlist against the synthesized patched RTL covers the rest.
 - `scan_en` needs 2.26 ns to settle before a capture edge, so it cannot switch
   within one 1 ns `clk` cycle (doc/integration.rst).
 - The register files have no GDS and a typical-only timing model, so DRC and
@@ -104,14 +124,15 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing (about 19 minutes at
-`THREADS=6` from an empty build folder, commit 910b0bc, runs/13):
+The test command, run by CI on every landing (24 minutes at 8 threads from an
+empty build folder, commit 184d8e9, on a loaded machine):
 
     make ci
 
 It runs the model's tests, `signoff run signoff/carambola_ipa.toml --only
 lock,design,bench,coverage,mutants`, the bench's `frame_carry` run
-(`tb/run_bench.sh frame_carry`, 4,100 faulty tiles), the FRAME_ERRORS carry
+(`tb/run_bench.sh frame_carry`, 4,100 faulty tiles), the lock, model tests, bench, coverage and
+mutants of release 1.1 in its patched copy, the FRAME_ERRORS carry
 bench `make check-counter-carry` and its fault test `make
 check-counter-carry-fault` (the carry into bit 16 held at 0 in a copy of the
 counters, which must fail), the flow through placement, the floorplan
@@ -126,10 +147,15 @@ database in `build/flow/` and runs again only when the content of its inputs
 changes), writes and reads back the hand-off views, runs `signoff run` and
 then the project's own checks on the final layout (floorplan and scan targets,
 scan shift, reset simulation, shares, clock spread) and the pin and `scan_en`
-figures of the integration notes. `make signoff SIGNOFF_FLAGS=--record` also
-writes `runs/signoff.csv`. From an empty build folder it takes about two and a
-half hours at 8 threads, most of it in detailed routing (`ROUTE_THREADS`, 12 by
-default, about 30 GB).
+figures of the integration notes, and then does the same for release 1.1 in
+its patched copy, building the ECO layout first. `make signoff
+SIGNOFF_FLAGS=--record` also writes both configurations' rows of
+`runs/signoff.csv`. From an empty build folder it takes between about three
+and five hours on a machine of this kind: the detailed route of release 1.0
+took 4,131 s at 12 threads in run 14 and 8,097 s on another machine, the ECO's
+route about 20 minutes and its hold ECO route about 12 more, each needing
+about 30 GB, so nothing else large should run beside them. A clean checkout of
+79418dc reproduced every figure of run 12 (run 14).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco` (the hold ECO on the routed database),
@@ -137,7 +163,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 also run by `make views`), `make check-views-fault`, `make check-floorplan`,
 `make own-checks`, `make integration-figures`, `make signoff-early`,
 `make eco-apply ECO=name` (applies `eco/name.patch` to an export of the
-checkout for a change after sign-off), and `tb/run_bench.sh [test]` for quick
+checkout for a change after sign-off), `make tile-end-max`, `make
+tile-end-max-views` and `make tile-end-max-signoff` (release 1.1, also run by
+`make signoff`), `make runs/14_tile_end_max.png`, and `tb/run_bench.sh [test]` for quick
 bench runs. `python3 model/gen_cases.py` writes the test cases in
 `tests/cases/`.
 
@@ -154,5 +182,5 @@ bench runs. `python3 model/gen_cases.py` writes the test cases in
 | `scripts/` | CI script and the own checks: floorplan, scan, reset, shares, clock, views, integration figures |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, engineering changes |
-| `eco/` | changes after sign-off, as patches (none yet) |
+| `eco/` | changes after sign-off: the TILE_END_MAX patch and script of release 1.1, the cone tool and the change picture |
 | `runs/` | run table, run records and the layout picture |
