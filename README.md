@@ -30,7 +30,15 @@ signed-off routed database of release 1.0: `rtl/`, `flow/` and `constraints/`
 stay as released, the RTL, bench and case changes are `eco/tile_end_max.patch`,
 and `eco/tile_end_max.tcl` edits a copy of the 1.0 `final.odb`
 ([run 14](runs/14_tile_end_max.rst), doc/eco.rst). The register is specified
-in doc/interface.rst, Tile end register. Release 1.1 is **not signed off yet**. Its layout was built from committed files, on a build folder started empty, and the sign-off command passes 26 checks on it, equivalence with the synthesized patched RTL, the bench and gate simulation, mutants, DRC, LVS, IR drop, slack and the frozen table among them. Two checks miss and stand in `signoff/pending`: the slew of 100 pins of the new cones, which the ECO script does not yet buffer, and the clock slew of two pins on a leaf that took three new flops (run 14). `signoff run --release` was not run on release 1.1.
+in doc/interface.rst, Tile end register. Release 1.1 is **not signed off
+yet**. Its layout was built from committed files, on a build folder started
+empty, and the sign-off command passes 26 checks on it, equivalence with the
+synthesized patched RTL, the bench and gate simulation, mutants, DRC, LVS, IR
+drop, slack and the frozen table among them. Two checks miss and stand in
+`signoff/pending`: the slew of 100 pins of the new cones, which the ECO script
+does not yet buffer, and the clock slew of two pins on a leaf that took three
+new flops (run 14, layout of commit 2cb2be0). `signoff run --release` was not
+run on release 1.1.
 
 ## Release 1.0
 
