@@ -109,8 +109,8 @@ Open and known weak points:
 - The tightest hold of release 1.0 is +4.1 ps at FF, between the S2 and S3
   clock gates of bank 1, and the tightest setup +9.8 ps on the crossbar's clock
   gate enables (runs/12). Release 1.1 lifts that hold path with an RVT driver.
-- The CI run with the release 1.1 steps took 24 minutes at 8 threads from an
-  empty build folder (commit 184d8e9), on a machine that was routing at the
+- The CI run with the release 1.1 steps took 24 and 27 minutes at 8 threads from an
+  empty build folder (commits 184d8e9 and 1da8b96), the first while the machine was routing at the
   same time; 18.8 minutes before the 1.1 steps were added, on a quieter one
   (runs/13).
 - `eco/cones.py` judges changed registers only in the modules that the patch
@@ -132,8 +132,8 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing (24 minutes at 8 threads from an
-empty build folder, commit 184d8e9, on a loaded machine):
+The test command, run by CI on every landing (24 to 27 minutes at 8 threads from an
+empty build folder, commits 184d8e9 and 1da8b96):
 
     make ci
 
