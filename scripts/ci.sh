@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # Checks run on every landing; the last line counts them.
+# The steps run in three lanes side by side, since none reads what another writes: the frozen design's
+# function (sign-off bench, coverage and mutants), release 1.1's function in its patched copy, and the
+# carry benches with the placement checks. Each lane prints its steps in order once all have ended.
+# CI_THREADS (6) goes to each sign-off lane; the placement takes the flow's own pinned count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 python=${PYTHON:-python3}
-passed=0
-failed=0
+results=build/ci
+rm -rf "$results"
+mkdir -p "$results"
 
 step() {
   local name=$1
@@ -12,11 +17,11 @@ step() {
   shift
   echo "== $name"
   if "$@"; then
-    passed=$((passed + 1))
     echo "== $name: passed, $((SECONDS - start)) s"
+    echo passed > "$results/$name.result"
   else
-    failed=$((failed + 1))
     echo "== $name: FAILED, $((SECONDS - start)) s"
+    echo failed > "$results/$name.result"
   fi
 }
 
@@ -43,22 +48,52 @@ tile_end_max_function() {
       --out build/signoff-ci)
 }
 
-mkdir -p build
-threads=${THREADS:-8}
-step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
-step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step tile_end_max_lock signoff run signoff/carambola_ipa_tile_end_max.toml --only lock --out build/signoff-ci-tile-end-max
-step tile_end_max_function tile_end_max_function
-step frame_carry tb/run_bench.sh frame_carry
-step counter_carry make check-counter-carry
-step counter_carry_fault make check-counter-carry-fault
-step place make place
-step floorplan make check-floorplan
-step floorplan_fault floorplan_fault
-step shares make check-shares
-step reset make check-reset
-step scan make check-scan
-step early signoff run signoff/carambola_ipa.toml -j "$threads" --early build/flow/place.odb --out build/signoff-early
+threads=${CI_THREADS:-6}
+steps="model function tile_end_max_lock tile_end_max_function frame_carry counter_carry counter_carry_fault
+  place floorplan floorplan_fault shares reset scan early"
 
+lane_frozen() {
+  step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
+  step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci
+}
+
+lane_tile_end_max() {
+  step tile_end_max_lock signoff run signoff/carambola_ipa_tile_end_max.toml --only lock --out build/signoff-ci-tile-end-max
+  step tile_end_max_function tile_end_max_function
+}
+
+lane_layout() {
+  step frame_carry tb/run_bench.sh frame_carry
+  step counter_carry make check-counter-carry
+  step counter_carry_fault make check-counter-carry-fault
+  step place env -u THREADS make place
+  step floorplan make check-floorplan
+  step floorplan_fault floorplan_fault
+  step shares make check-shares
+  step reset make check-reset
+  step scan make check-scan
+  step early signoff run signoff/carambola_ipa.toml -j "$threads" --early build/flow/place.odb --out build/signoff-early
+}
+
+lanes="frozen tile_end_max layout"
+for lane in $lanes; do
+  "lane_$lane" > "$results/$lane.log" 2>&1 &
+done
+wait
+for lane in $lanes; do
+  cat "$results/$lane.log"
+done
+
+# A step that left no result did not run, and counts as failed.
+passed=0
+failed=0
+for name in $steps; do
+  case "$(cat "$results/$name.result" 2>/dev/null)" in
+    passed) passed=$((passed + 1)) ;;
+    failed) failed=$((failed + 1)) ;;
+    *) echo "== $name: no result"; failed=$((failed + 1)) ;;
+  esac
+done
 echo "ci: $passed passed, $failed failed, $((SECONDS / 60)) min"
 test "$failed" -eq 0
