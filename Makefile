@@ -140,7 +140,7 @@ TEM_FLOW = $(ECO_ROOT)/tile_end_max.build/flow
 TEM_MARGIN ?= 6
 TEM_LIBS = $(wildcard $(TEM_FLOW)/lib/*.lib) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 TEM_INPUTS_route = $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final_ss.spef $(TEM_FLOW)/synth.v eco/cones.py \
-  eco/tile_end_max.tcl flow/common.tcl flow/timing.tcl constraints/func.sdc
+  eco/tile_end_max.tcl eco/tile_end_max_access.txt flow/common.tcl flow/timing.tcl constraints/func.sdc
 TEM_INPUTS_eco = $(TEM_FLOW)/route.odb flow/common.tcl flow/timing.tcl flow/eco_timing.tcl flow/eco.tcl \
   constraints/func.sdc constraints/shift.sdc
 TEM_INPUTS_final = $(TEM_FLOW)/eco.odb flow/common.tcl flow/timing.tcl flow/final.tcl constraints/func.sdc
@@ -167,12 +167,14 @@ tile-end-max-synth: $(BUILD)/final.odb
 
 # The DRT-1231 retries work as in the hold ECO stage, with the pins listed in route_access.txt. The list is
 # kept from one run of the stage to the next, so a run after a small change of the script starts with the
-# nets that the last one had to route again.
+# nets that the last one had to route again; a new build folder starts it from eco/tile_end_max_access.txt,
+# the pins that earlier builds of the change had to route again.
 $(TEM_FLOW)/route.odb: $(TEM_FLOW)/route.sum
 	python3 eco/cones.py $(BUILD)/synth.v $(TEM_FLOW)/synth.v --liberty $(TEM_LIBS) \
 	  --scope u_core_counters. u_ahb_regs. --out $(TEM_FLOW)/edits.txt
 	mkdir -p $(TEM_FLOW)/../start
 	cp $(BUILD)/final.odb $(TEM_FLOW)/../start/final.odb
+	test -f $(TEM_FLOW)/route_access.txt || grep -v '^#' eco/tile_end_max_access.txt > $(TEM_FLOW)/route_access.txt
 	@for attempt in 1 2 3 4; do \
 	  start=$$(date +%s); \
 	  if env BUILD=$(TEM_FLOW) THREADS=$(ROUTE_THREADS) START_DB=$(BUILD)/final.odb START_SPEF=$(BUILD)/final_ss.spef \

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Checks run on every landing; the last line counts them.
 # The steps run in three lanes side by side, since none reads what another writes: the frozen design's
-# function (sign-off bench, coverage and mutants), release 1.1's function in its patched copy, and the
-# carry benches with the placement checks. Each lane prints its steps in order once all have ended.
+# function (sign-off bench, coverage and mutants) with the 4,100-tile frame_carry run, release 1.1's
+# function in its patched copy with the counter carry benches, and the placement checks, about 10 minutes
+# each. Each lane prints its steps in order once all have ended.
 # CI_THREADS (6) goes to each sign-off lane; the placement takes the flow's own pinned count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -56,17 +57,17 @@ lane_frozen() {
   step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
   step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci
+  step frame_carry tb/run_bench.sh frame_carry
 }
 
 lane_tile_end_max() {
   step tile_end_max_lock signoff run signoff/carambola_ipa_tile_end_max.toml --only lock --out build/signoff-ci-tile-end-max
   step tile_end_max_function tile_end_max_function
+  step counter_carry make check-counter-carry
+  step counter_carry_fault make check-counter-carry-fault
 }
 
 lane_layout() {
-  step frame_carry tb/run_bench.sh frame_carry
-  step counter_carry make check-counter-carry
-  step counter_carry_fault make check-counter-carry-fault
   step place env -u THREADS make place
   step floorplan make check-floorplan
   step floorplan_fault floorplan_fault
