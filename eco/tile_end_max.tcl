@@ -86,12 +86,19 @@ proc tree_nets {net} {
   return $found
 }
 
-# Per tree net: name, mean arrival of its loads, their places, and whether flops hang on it
+proc pin_slew {iterm} {
+  set value [get_property -object_type pin [pin_name $iterm] slew_max_rise]
+  return [expr {$value eq "" ? 0.0 : $value}]
+}
+
+# Per tree net: name, mean arrival of its loads, their places, the number of flops on it and the worst
+# slew at its loads
 proc net_profile {net} {
   set total 0.0
   set count 0
   set flops 0
   set places {}
+  set slew 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -101,6 +108,7 @@ proc net_profile {net} {
       continue
     }
     set total [expr {$total + $arrival}]
+    set slew [expr {max($slew, [pin_slew $iterm])}]
     incr count
     if {[is_flop [$iterm getInst]]} {
       incr flops
@@ -111,7 +119,7 @@ proc net_profile {net} {
   if {$count == 0} {
     return ""
   }
-  return [list [$net getName] [expr {$total / $count}] $places $flops]
+  return [list [$net getName] [expr {$total / $count}] $places $flops $slew]
 }
 
 set clock_means [dict create]
@@ -423,14 +431,19 @@ proc nearest_place {places location} {
 # Clocks
 # A new flop behind an existing gate joins the nearest leaf net of that gate's tree, and a new flop on the
 # bare clock the nearest ungated leaf whose flops lie within 10 ps of the mean. No leaf takes more than
-# three new flops, to keep its slew and the arrival of its own flops where they were.
+# two new flops, to keep its slew and the arrival of its own flops where they were, and a leaf whose
+# signed-off slew at SS is already at the limit of the leaf check below takes none.
 set leaf_use [dict create]
+set leaf_slew_limit 50.0
 proc pick_leaf {profiles location} {
-  global leaf_use
+  global leaf_use leaf_slew_limit
   set ranked {}
   foreach profile $profiles {
-    lassign $profile name mean places flops
-    if {[dict exists $leaf_use $name] && [dict get $leaf_use $name] >= 3} {
+    lassign $profile name mean places flops slew
+    if {[dict exists $leaf_use $name] && [dict get $leaf_use $name] >= 2} {
+      continue
+    }
+    if {$slew >= $leaf_slew_limit} {
       continue
     }
     lappend ranked [list [nearest_place $places $location] $name]
@@ -444,6 +457,8 @@ proc pick_leaf {profiles location} {
 }
 
 set clocked_new [dict create]
+set leaf_choice [dict create]
+set leaf_flops [dict create]
 set gate_taps {}
 foreach item [dict get $edits clock] {
   lassign $item name clock_net
@@ -487,6 +502,8 @@ foreach item [dict get $edits clock] {
   set leaf [pick_leaf $candidates $location]
   $clock_pin connect [$block findNet $leaf]
   lappend touched $leaf
+  dict set leaf_choice [$inst getName] [list $candidates $location]
+  dict lappend leaf_flops $leaf $inst
 }
 
 # Root buffers
@@ -568,6 +585,64 @@ foreach item $gate_taps {
   lappend touched $name
   puts [format "ECO: %s on %s (%.1f ps), its flops %.1f ps below it, %.1f ps off the mean" [$gate getName] \
     $name $arrival $subtree $error]
+}
+
+# Leaf check
+# Each leaf that took new flops is timed at SS with the placement estimate of its wires, and each net
+# that took a new gate is reported. A leaf whose worst clock pin slew passes that limit gives its new flops to
+# the next leaf and takes none again. The limit of 50 ps at SS stands for the kit's 60 ps at TT, which
+# sign-off judges: on the signed-off tree the leaves read 0.86 to 0.96 of their SS slew at TT, so 50 ps at
+# SS is at most 48 ps at TT, and the margin covers the routed wire beyond the estimate (run 14 put three
+# far flops on a leaf of 39.9 ps at TT, which sign-off then read at 62.4 ps).
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+set tap_nets [lmap item $gate_taps {[[[lindex $item 0] findITerm CLK] getNet] getName}]
+for {set round 0} {1} {incr round} {
+  estimate_parasitics -placement
+  set over {}
+  dict for {leaf flops} $leaf_flops {
+    set worst [net_worst_slew [$block findNet $leaf]]
+    if {$worst > $leaf_slew_limit} {
+      lappend over $leaf
+      puts [format "ECO: leaf %s with %d new flops at %.1f ps, over the limit" $leaf [llength $flops] $worst]
+    }
+  }
+  if {![llength $over]} {
+    break
+  }
+  if {$round == 5} {
+    error "eco: clock leaves still over the slew limit after $round rounds: $over"
+  }
+  foreach leaf $over {
+    dict set leaf_use $leaf 99
+    foreach inst [dict get $leaf_flops $leaf] {
+      lassign [dict get $leaf_choice [$inst getName]] candidates location
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      set next [pick_leaf $candidates $location]
+      $clock_pin connect [$block findNet $next]
+      lappend touched $next
+      dict lappend leaf_flops $next $inst
+    }
+    dict unset leaf_flops $leaf
+  }
+}
+set worst_leaf 0.0
+dict for {leaf flops} $leaf_flops {
+  set worst_leaf [expr {max($worst_leaf, [net_worst_slew [$block findNet $leaf]])}]
+}
+puts [format "ECO: %d leaves took new flops, worst clock pin slew %.1f ps at SS (estimate), %d rounds" \
+  [dict size $leaf_flops] $worst_leaf [expr {$round + 1}]]
+foreach name $tap_nets {
+  puts [format "ECO: tree net %s with a new gate, worst pin slew %.1f ps at SS (estimate)" $name \
+    [net_worst_slew [$block findNet $name]]]
 }
 
 # Scan
@@ -789,6 +864,71 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 }
 close $report
+
+# Electrical repair of the new nets
+# The patched netlist comes from synthesis without buffers, so its wide nets (the snapshot and clear
+# enables over the 208 holding bits, among them) break the slew limit at SS once placed. Slew and
+# capacitance are repaired on the signal nets that a new cell connects to, as the global route stage
+# repairs the block, with every other net and every cell of release 1.0 held by dont_touch, so that no
+# signed-off net is buffered or cell resized. Clock and scan enable nets are left out: their loads are
+# capped above. Buffers that the repair adds join the new cells and are legalized with them.
+set repairable [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $enable_use [$net getName]] || [$net getName] eq [$scan_enable_net getName]} {
+      continue
+    }
+    dict set repairable [$net getName] 1
+  }
+}
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set held_nets {}
+set held_insts {}
+set old_names [dict create]
+foreach net [$block getNets] {
+  if {![dict exists $repairable [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  dict set old_names [$inst getName] 1
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+set index 0
+set resized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    $inst rename tile_end_max_repair_$index
+    lappend new_insts $inst
+    incr index
+  }
+}
+puts "ECO: electrical repair of [dict size $repairable] nets added $index buffers"
+if {$index} {
+  legalize_new
+  global_connect
+}
 
 # Nets to route again
 # New and changed nets, nets that lost a removed cell, the clock leaves that took new flops, and the signal
