@@ -153,18 +153,25 @@ The database script places each new cell at the centre of the pins it joins
 and legalizes it with every other cell locked. A new flop behind an existing
 gate takes the nearest leaf of that gate's tree, a flop on the bare clock the
 nearest ungated leaf within 10 ps of the mean arrival, and no leaf takes more
-than three new flops. A new gate moves to the ungated tree net within 40 um
+than two new flops. Each leaf that took new flops is then timed at SS on the
+placement estimate of its wires, and one whose worst clock pin slew passes
+50 ps gives its new flops to the next leaf: on the signed-off tree the leaves
+read 0.86 to 0.96 of their SS slew at TT, where sign-off judges the kit's
+60 ps. A new gate moves to the ungated tree net within 40 um
 whose signed-off arrival puts its flops on the mean, as the clock tree stage
 does for every gate, and one with more than eight flops drives them through a
 ``BUFx12`` root at their centre, as the tree builder gave every gate of the
 block. Each new flop takes the scan enable leaf of its nearest flop, two at
-most a leaf. The new
-flops go into chains of their own clock: bits behind an existing gate between
+most a leaf. The new flops go into chains of their own clock: bits behind an existing gate between
 two flops of that gate, and the flops of a new gate, or of the bare clock, as
 one group at a boundary between two gates. The shift paths then cross the
-tree near its root no more often than before. The script writes the changed
-chain table for the shift simulation and a list of the cells it added and
-removed.
+tree near its root no more often than before. The patched netlist comes from
+synthesis without buffers, so the script then repairs slew and capacitance on
+the signal nets that the new cells connect to, as the global route stage does
+for the block, with every other net and every cell of release 1.0 held by
+``dont_touch``; the buffers it adds are legalized with the new cells. The
+script writes the changed chain table for the shift simulation and a list of
+the cells it added and removed.
 
 ``make tile-end-max-views`` writes the stream, the picture and the views in
 the copy, and ``make signoff`` runs ``tile-end-max-signoff`` after the block's

@@ -435,8 +435,9 @@ proc nearest_place {places location} {
 # signed-off slew at SS is already at the limit of the leaf check below takes none.
 set leaf_use [dict create]
 set leaf_slew_limit 50.0
+set leaf_signed [dict create]
 proc pick_leaf {profiles location} {
-  global leaf_use leaf_slew_limit
+  global leaf_use leaf_slew_limit leaf_signed
   set ranked {}
   foreach profile $profiles {
     lassign $profile name mean places flops slew
@@ -446,6 +447,7 @@ proc pick_leaf {profiles location} {
     if {$slew >= $leaf_slew_limit} {
       continue
     }
+    dict set leaf_signed $name $slew
     lappend ranked [list [nearest_place $places $location] $name]
   }
   if {![llength $ranked]} {
@@ -588,12 +590,14 @@ foreach item $gate_taps {
 }
 
 # Leaf check
-# Each leaf that took new flops is timed at SS with the placement estimate of its wires, and each net
-# that took a new gate is reported. A leaf whose worst clock pin slew passes that limit gives its new flops to
-# the next leaf and takes none again. The limit of 50 ps at SS stands for the kit's 60 ps at TT, which
-# sign-off judges: on the signed-off tree the leaves read 0.86 to 0.96 of their SS slew at TT, so 50 ps at
-# SS is at most 48 ps at TT, and the margin covers the routed wire beyond the estimate (run 14 put three
-# far flops on a leaf of 39.9 ps at TT, which sign-off then read at 62.4 ps).
+# Each leaf that took new flops is judged at SS by its signed-off worst clock pin slew plus the rise that
+# the placement estimate of its wires gives with the new flops against without them; the estimate alone
+# reads the whole tree afresh and far above the routed slews (about 51 ps on leaves signed off at 20 ps).
+# A leaf whose slew so passes 50 ps gives its new flops to the next leaf and takes none again. The limit
+# stands for the kit's 60 ps at TT, which sign-off judges: on the signed-off tree the leaves read 0.86 to
+# 0.96 of their SS slew at TT, so 50 ps at SS is at most 48 ps at TT, and the margin covers the routed
+# wire beyond the estimate (run 14 put three far flops on a leaf of 39.9 ps at TT, which sign-off then
+# read at 62.4 ps). Each net that took a new gate is reported.
 proc net_worst_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -603,15 +607,39 @@ proc net_worst_slew {net} {
   }
   return $worst
 }
-set tap_nets [lmap item $gate_taps {[[[lindex $item 0] findITerm CLK] getNet] getName}]
-for {set round 0} {1} {incr round} {
+proc leaf_estimates {} {
+  global block leaf_flops
   estimate_parasitics -placement
+  set result [dict create]
+  dict for {leaf flops} $leaf_flops {
+    dict set result $leaf [net_worst_slew [$block findNet $leaf]]
+  }
+  return $result
+}
+set tap_nets [lmap item $gate_taps {[[[lindex $item 0] findITerm CLK] getNet] getName}]
+set leaf_predicted [dict create]
+for {set round 0} {1} {incr round} {
+  set with [leaf_estimates]
+  dict for {leaf flops} $leaf_flops {
+    foreach inst $flops {
+      [$inst findITerm CLK] disconnect
+    }
+  }
+  set without [leaf_estimates]
+  dict for {leaf flops} $leaf_flops {
+    foreach inst $flops {
+      [$inst findITerm CLK] connect [$block findNet $leaf]
+    }
+  }
   set over {}
   dict for {leaf flops} $leaf_flops {
-    set worst [net_worst_slew [$block findNet $leaf]]
-    if {$worst > $leaf_slew_limit} {
+    set predicted [expr {[dict get $leaf_signed $leaf] + [dict get $with $leaf] - [dict get $without $leaf]}]
+    dict set leaf_predicted $leaf $predicted
+    if {$predicted > $leaf_slew_limit} {
       lappend over $leaf
-      puts [format "ECO: leaf %s with %d new flops at %.1f ps, over the limit" $leaf [llength $flops] $worst]
+      puts [format "ECO: leaf %s with %d new flops at %.1f ps (%.1f signed off, %+.1f estimated), over the limit" \
+        $leaf [llength $flops] $predicted [dict get $leaf_signed $leaf] \
+        [expr {[dict get $with $leaf] - [dict get $without $leaf]}]]
     }
   }
   if {![llength $over]} {
@@ -634,12 +662,13 @@ for {set round 0} {1} {incr round} {
     dict unset leaf_flops $leaf
   }
 }
+estimate_parasitics -placement
 set worst_leaf 0.0
 dict for {leaf flops} $leaf_flops {
-  set worst_leaf [expr {max($worst_leaf, [net_worst_slew [$block findNet $leaf]])}]
+  set worst_leaf [expr {max($worst_leaf, [dict get $leaf_predicted $leaf])}]
 }
-puts [format "ECO: %d leaves took new flops, worst clock pin slew %.1f ps at SS (estimate), %d rounds" \
-  [dict size $leaf_flops] $worst_leaf [expr {$round + 1}]]
+puts [format "ECO: %d leaves took new flops, worst clock pin slew %.1f ps at SS (signed off plus estimated rise),\
+  %d rounds" [dict size $leaf_flops] $worst_leaf [expr {$round + 1}]]
 foreach name $tap_nets {
   puts [format "ECO: tree net %s with a new gate, worst pin slew %.1f ps at SS (estimate)" $name \
     [net_worst_slew [$block findNet $name]]]
