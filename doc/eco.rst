@@ -153,11 +153,13 @@ The database script places each new cell at the centre of the pins it joins
 and legalizes it with every other cell locked. A new flop behind an existing
 gate takes the nearest leaf of that gate's tree, a flop on the bare clock the
 nearest ungated leaf within 10 ps of the mean arrival, and no leaf takes more
-than two new flops. Each leaf that took new flops is then timed at SS on the
-placement estimate of its wires, and one whose worst clock pin slew passes
-50 ps gives its new flops to the next leaf: on the signed-off tree the leaves
-read 0.86 to 0.96 of their SS slew at TT, where sign-off judges the kit's
-60 ps. A new gate moves to the ungated tree net within 40 um
+than two new flops. Each leaf that took new flops is then judged at SS by its
+signed-off worst clock pin slew plus the rise that the placement estimate of
+its wires gives with the new flops against without them, and one that so
+passes 50 ps gives its new flops to the next leaf: on the signed-off tree the
+leaves read 0.86 to 0.96 of their SS slew at TT, where sign-off judges the
+kit's 60 ps. The estimate alone reads the whole tree afresh and far above the
+routed slews, about 51 ps on leaves signed off at 20 ps. A new gate moves to the ungated tree net within 40 um
 whose signed-off arrival puts its flops on the mean, as the clock tree stage
 does for every gate, and one with more than eight flops drives them through a
 ``BUFx12`` root at their centre, as the tree builder gave every gate of the
