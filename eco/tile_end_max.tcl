@@ -899,7 +899,8 @@ close $report
 # enables over the 208 holding bits, among them) break the slew limit at SS once placed. Slew and
 # capacitance are repaired on the signal nets that a new cell connects to, as the global route stage
 # repairs the block, with every other net and every cell of release 1.0 held by dont_touch, so that no
-# signed-off net is buffered or cell resized. Clock and scan enable nets are left out: their loads are
+# signed-off net is buffered or cell resized. The 1.0 cells that such a net drives stay free, since a
+# buffer cannot take over the load pin of a dont_touch cell (RSZ-3006); repair resizes only drivers. Clock and scan enable nets are left out: their loads are
 # capped above. Buffers that the repair adds join the new cells and are legalized with them.
 set repairable [dict create]
 foreach inst $new_insts {
@@ -927,9 +928,18 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+set repair_loads [dict create]
+dict for {name flag} $repairable {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set repair_loads [[$iterm getInst] getName] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
   dict set old_names [$inst getName] 1
-  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $new_names [$inst getName]] && ![dict exists $repair_loads [$inst getName]] && \
+      ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
