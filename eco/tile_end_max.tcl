@@ -504,8 +504,10 @@ foreach item [dict get $edits clock] {
   set leaf [pick_leaf $candidates $location]
   $clock_pin connect [$block findNet $leaf]
   lappend touched $leaf
-  dict set leaf_choice [$inst getName] [list $candidates $location]
-  dict lappend leaf_flops $leaf $inst
+  if {[is_flop $inst]} {
+    dict set leaf_choice [$inst getName] [list $candidates $location]
+    dict lappend leaf_flops $leaf $inst
+  }
 }
 
 # Root buffers
