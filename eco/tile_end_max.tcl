@@ -431,13 +431,15 @@ proc nearest_place {places location} {
 # Clocks
 # A new flop behind an existing gate joins the nearest leaf net of that gate's tree, and a new flop on the
 # bare clock the nearest ungated leaf whose flops lie within 10 ps of the mean. No leaf takes more than
-# two new flops, to keep its slew and the arrival of its own flops where they were, and a leaf whose
-# signed-off slew at SS is already at the limit of the leaf check below takes none.
+# two new flops, to keep its slew and the arrival of its own flops where they were. A leaf whose signed-off
+# worst clock pin slew at SS is 35 ps or more takes none: such a leaf is long or full, and the one of
+# 44.4 ps (clknet_4_12__leaf_clk_regs, from 118 to 173 um across) rose to 62 ps at TT with two or three
+# new flops, over the kit's 60 ps, where the leaves of 20 ps took two with no measurable change. The
+# placement estimate could not judge this: it read no rise on that leaf.
 set leaf_use [dict create]
-set leaf_slew_limit 50.0
-set leaf_signed [dict create]
+set leaf_slew_limit 35.0
 proc pick_leaf {profiles location} {
-  global leaf_use leaf_slew_limit leaf_signed
+  global leaf_use leaf_slew_limit
   set ranked {}
   foreach profile $profiles {
     lassign $profile name mean places flops slew
@@ -447,7 +449,6 @@ proc pick_leaf {profiles location} {
     if {$slew >= $leaf_slew_limit} {
       continue
     }
-    dict set leaf_signed $name $slew
     lappend ranked [list [nearest_place $places $location] $name]
   }
   if {![llength $ranked]} {
@@ -459,8 +460,6 @@ proc pick_leaf {profiles location} {
 }
 
 set clocked_new [dict create]
-set leaf_choice [dict create]
-set leaf_flops [dict create]
 set gate_taps {}
 foreach item [dict get $edits clock] {
   lassign $item name clock_net
@@ -504,16 +503,14 @@ foreach item [dict get $edits clock] {
   set leaf [pick_leaf $candidates $location]
   $clock_pin connect [$block findNet $leaf]
   lappend touched $leaf
-  if {[is_flop $inst]} {
-    dict set leaf_choice [$inst getName] [list $candidates $location]
-    dict lappend leaf_flops $leaf $inst
-  }
 }
 
 # Root buffers
 # As the tree builder did for every gate of the block, a new gate with more than eight flops drives them
 # through a BUFx12 at their centre, which keeps their clock slew under the kit's 60 ps (ICGx4 alone gave
-# 64.8 ps at TT on 16 flops).
+# 64.8 ps at TT on 16 flops). The gate moves beside its buffer, since ICGx1 cannot drive a long wire: 24 um
+# to the buffer gave 101.7 ps at its input at SS. The tree net that feeds the gate, chosen below, drives
+# that wire instead.
 set index 0
 foreach gate $new_gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -542,6 +539,8 @@ foreach gate $new_gates {
   [$buffer findITerm Y] connect $leaf
   $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
   $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+  $gate setPlacementStatus PLACED
   lappend new_insts $buffer
   incr index
 }
@@ -552,8 +551,9 @@ if {$index} {
 
 # New gates
 # The delay from a new gate's clock pin to its flops is timed as placed, and the gate then moves to the
-# ungated net within 40 um whose signed-off arrival puts its flops on the mean. Clock wires are estimated
-# on M5, as in the clock tree stage.
+# ungated net within 40 um whose signed-off arrival puts its flops on the mean. Nets whose signed-off slew
+# is at the leaf limit are left out, such as the register file clocks (170 ps at the macro pins at SS).
+# Clock wires are estimated on M5, as in the clock tree stage.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach item $gate_taps {
@@ -572,9 +572,9 @@ foreach item $gate_taps {
   set location [$gate getLocation]
   set ranked {}
   foreach profile [dict get $ungated_nets $clock] {
-    lassign $profile name arrival places
+    lassign $profile name arrival places flops slew
     set distance [nearest_place $places $location]
-    if {$distance <= 40.0} {
+    if {$distance <= 40.0 && $slew < $leaf_slew_limit} {
       lappend ranked [list [expr {abs($arrival + 0.25 * $distance - $target)}] $name $arrival]
     }
   }
@@ -589,91 +589,6 @@ foreach item $gate_taps {
   lappend touched $name
   puts [format "ECO: %s on %s (%.1f ps), its flops %.1f ps below it, %.1f ps off the mean" [$gate getName] \
     $name $arrival $subtree $error]
-}
-
-# Leaf check
-# Each leaf that took new flops is judged at SS by its signed-off worst clock pin slew plus the rise that
-# the placement estimate of its wires gives with the new flops against without them; the estimate alone
-# reads the whole tree afresh and far above the routed slews (about 51 ps on leaves signed off at 20 ps).
-# A leaf whose slew so passes 50 ps gives its new flops to the next leaf and takes none again. The limit
-# stands for the kit's 60 ps at TT, which sign-off judges: on the signed-off tree the leaves read 0.86 to
-# 0.96 of their SS slew at TT, so 50 ps at SS is at most 48 ps at TT, and the margin covers the routed
-# wire beyond the estimate (run 14 put three far flops on a leaf of 39.9 ps at TT, which sign-off then
-# read at 62.4 ps). Each net that took a new gate is reported.
-proc net_worst_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      set worst [expr {max($worst, [pin_slew $iterm])}]
-    }
-  }
-  return $worst
-}
-proc leaf_estimates {} {
-  global block leaf_flops
-  estimate_parasitics -placement
-  set result [dict create]
-  dict for {leaf flops} $leaf_flops {
-    dict set result $leaf [net_worst_slew [$block findNet $leaf]]
-  }
-  return $result
-}
-set tap_nets [lmap item $gate_taps {[[[lindex $item 0] findITerm CLK] getNet] getName}]
-set leaf_predicted [dict create]
-for {set round 0} {1} {incr round} {
-  set with [leaf_estimates]
-  dict for {leaf flops} $leaf_flops {
-    foreach inst $flops {
-      [$inst findITerm CLK] disconnect
-    }
-  }
-  set without [leaf_estimates]
-  dict for {leaf flops} $leaf_flops {
-    foreach inst $flops {
-      [$inst findITerm CLK] connect [$block findNet $leaf]
-    }
-  }
-  set over {}
-  dict for {leaf flops} $leaf_flops {
-    set predicted [expr {[dict get $leaf_signed $leaf] + [dict get $with $leaf] - [dict get $without $leaf]}]
-    dict set leaf_predicted $leaf $predicted
-    if {$predicted > $leaf_slew_limit} {
-      lappend over $leaf
-      puts [format "ECO: leaf %s with %d new flops at %.1f ps (%.1f signed off, %+.1f estimated), over the limit" \
-        $leaf [llength $flops] $predicted [dict get $leaf_signed $leaf] \
-        [expr {[dict get $with $leaf] - [dict get $without $leaf]}]]
-    }
-  }
-  if {![llength $over]} {
-    break
-  }
-  if {$round == 5} {
-    error "eco: clock leaves still over the slew limit after $round rounds: $over"
-  }
-  foreach leaf $over {
-    dict set leaf_use $leaf 99
-    foreach inst [dict get $leaf_flops $leaf] {
-      lassign [dict get $leaf_choice [$inst getName]] candidates location
-      set clock_pin [$inst findITerm CLK]
-      $clock_pin disconnect
-      set next [pick_leaf $candidates $location]
-      $clock_pin connect [$block findNet $next]
-      lappend touched $next
-      dict lappend leaf_flops $next $inst
-    }
-    dict unset leaf_flops $leaf
-  }
-}
-estimate_parasitics -placement
-set worst_leaf 0.0
-dict for {leaf flops} $leaf_flops {
-  set worst_leaf [expr {max($worst_leaf, [dict get $leaf_predicted $leaf])}]
-}
-puts [format "ECO: %d leaves took new flops, worst clock pin slew %.1f ps at SS (signed off plus estimated rise),\
-  %d rounds" [dict size $leaf_flops] $worst_leaf [expr {$round + 1}]]
-foreach name $tap_nets {
-  puts [format "ECO: tree net %s with a new gate, worst pin slew %.1f ps at SS (estimate)" $name \
-    [net_worst_slew [$block findNet $name]]]
 }
 
 # Scan
