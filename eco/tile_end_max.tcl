@@ -551,8 +551,10 @@ if {$index} {
 
 # New gates
 # The delay from a new gate's clock pin to its flops is timed as placed, and the gate then moves to the
-# ungated net within 40 um whose signed-off arrival puts its flops on the mean. Nets whose signed-off slew
-# is at the leaf limit are left out, such as the register file clocks (170 ps at the macro pins at SS).
+# ungated net within 80 um whose signed-off arrival puts its flops on the mean, counting 0.25 ps a um of
+# wire. Nets whose signed-off slew is at the leaf limit are left out, such as the register file clocks
+# (170 ps at the macro pins at SS); within 40 um, the gate of the port framing then found no net nearer
+# than 26.6 ps to the mean.
 # Clock wires are estimated on M5, as in the clock tree stage.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -574,12 +576,12 @@ foreach item $gate_taps {
   foreach profile [dict get $ungated_nets $clock] {
     lassign $profile name arrival places flops slew
     set distance [nearest_place $places $location]
-    if {$distance <= 40.0 && $slew < $leaf_slew_limit} {
+    if {$distance <= 80.0 && $slew < $leaf_slew_limit} {
       lappend ranked [list [expr {abs($arrival + 0.25 * $distance - $target)}] $name $arrival]
     }
   }
   if {![llength $ranked]} {
-    error "eco: no ungated clock net within 40 um of [$gate getName]"
+    error "eco: no ungated clock net within 80 um of [$gate getName]"
   }
   lassign [lindex [lsort -real -index 0 $ranked] 0] error name arrival
   set clock_pin [$gate findITerm CLK]
