@@ -211,8 +211,9 @@ $(TEM_FLOW)/final.odb: $(TEM_FLOW)/final.sum
 tile-end-max: tile-end-max-synth
 	$(MAKE) --no-print-directory $(TEM_FLOW)/final.odb
 
-# Committed picture of the change on the die (runs/14_tile_end_max.png)
-runs/14_tile_end_max.png: $(TEM_FLOW)/final.def $(TEM_FLOW)/tile_end_max_cells.txt eco/picture.py
+# Committed picture of the change on the die (runs/15_tile_end_max.png; runs/14_tile_end_max.png was made
+# by the same rule at commit 2cb2be0)
+runs/15_tile_end_max.png: $(TEM_FLOW)/final.def $(TEM_FLOW)/tile_end_max_cells.txt eco/picture.py
 	klayout -zz -r eco/picture.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd cells=$(TEM_FLOW)/tile_end_max_cells.txt -rd out=$@
 
 # The copy's own rules make the stream, the picture and the views; its database counts as made.

@@ -32,9 +32,11 @@ release 1.1 are built by ``make tile-end-max-views`` into
 ``build/eco/tile_end_max/build/flow/views/``, and those of release 1.0 stay in
 ``build/flow/views/``. The figures of this document are those of release 1.0
 unless a figure of release 1.1 is given beside them.
-Release 1.1 is not signed off yet, because two slew checks miss on its
-layout (run record TILE_END_MAX by functional ECO), so its views are for
-trial integration only.
+Release 1.1 is signed off (run record Release 1.1: TILE_END_MAX signed off,
+and CI in lanes). Measured by ``make tile-end-max-signoff`` on its layout, its
+pin groups equal those of release 1.0 below, and ``scan_en`` must reach the
+port 2,259.3 ps before a ``clk`` edge (release 1.0: 2,258.9 ps) and hold until
+336.9 ps after it (335.2 ps), and 689.2 ps before an ``hclk`` edge (676.7 ps).
 
 The firmware of each instance can read TILE_END_MAX to see how much of the
 192-cycle slot the instance used since the last CLEAR, including the time its

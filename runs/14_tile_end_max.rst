@@ -186,7 +186,8 @@ of the new nets alone in the script, with every net of release 1.0 held by
 ``set_dont_touch``, ahead of the route. The clock slew miss is one leaf that
 took three new flops, and the cap goes down to two or the leaf choice takes
 the leaf's own load into account. Neither fix has been run yet, so release 1.1
-stands open with both rows in ``signoff/pending``.
+stands open with both rows in ``signoff/pending``. (Both misses were closed in
+run 15, Release 1.1: TILE_END_MAX signed off, and CI in lanes.)
 
 .. image:: 14_tile_end_max.png
 

@@ -174,3 +174,12 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,113 (final)
+   * - `Release 1.1: TILE_END_MAX signed off, and CI in lanes <15_release_1_1.rst>`_
+     - 4de418b
+     - 1.0 rebuilt and 1.1 built from an empty build folder, both SIGNOFF PASS
+     - +5.0 (sign-off SS)
+     - 0
+     - +6.2 (sign-off FF)
+     - 0
+     - 0
+     - 15,115 (final)

@@ -23,17 +23,17 @@ carambola_ipa-tile_end_max,bench_noise_tile_cycles,1054
 carambola_ipa-tile_end_max,bench_review_tile_end_cycles,167
 carambola_ipa-tile_end_max,bench_tile_cycles,1056
 carambola_ipa-tile_end_max,bench_tile_end_cycles,143
-carambola_ipa-tile_end_max,cell_area_um2,12569.8
+carambola_ipa-tile_end_max,cell_area_um2,12571.8
 carambola_ipa-tile_end_max,core_area_um2,25655.2
 carambola_ipa-tile_end_max,die_area_um2,27098.3
 carambola_ipa-tile_end_max,excepted_endpoints,915
 carambola_ipa-tile_end_max,exceptions,19
-carambola_ipa-tile_end_max,hold_slack_ns,0.006117
+carambola_ipa-tile_end_max,hold_slack_ns,0.006225
 carambola_ipa-tile_end_max,lane_cycles_per_tile,4224
 carambola_ipa-tile_end_max,max_delays_ns,13
 carambola_ipa-tile_end_max,period_ns,1
-carambola_ipa-tile_end_max,power_mw,90.7219
-carambola_ipa-tile_end_max,setup_slack_ns,0.006863
+carambola_ipa-tile_end_max,power_mw,90.7341
+carambola_ipa-tile_end_max,setup_slack_ns,0.005049
 carambola_ipa-tile_end_max,synth_cells,63847
 carambola_ipa-tile_end_max,timed_endpoints,70153
-carambola_ipa-tile_end_max,wire_length_um,557167
+carambola_ipa-tile_end_max,wire_length_um,557485

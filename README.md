@@ -28,17 +28,23 @@ that the firmware can see how close each instance runs to its tile slot while
 the encoder cores hold `cand_ready` low. It is made as a functional ECO on the
 signed-off routed database of release 1.0: `rtl/`, `flow/` and `constraints/`
 stay as released, the RTL, bench and case changes are `eco/tile_end_max.patch`,
-and `eco/tile_end_max.tcl` edits a copy of the 1.0 `final.odb`
-([run 14](runs/14_tile_end_max.rst), doc/eco.rst). The register is specified
-in doc/interface.rst, Tile end register. Release 1.1 is **not signed off
-yet**. Its layout was built from committed files, on a build folder started
-empty, and the sign-off command passes 26 checks on it, equivalence with the
-synthesized patched RTL, the bench and gate simulation, mutants, DRC, LVS, IR
-drop, slack and the frozen table among them. Two checks miss and stand in
-`signoff/pending`: the slew of 100 pins of the new cones, which the ECO script
-does not yet buffer, and the clock slew of two pins on a leaf that took three
-new flops (run 14, layout of commit 2cb2be0). `signoff run --release` was not
-run on release 1.1.
+and `eco/tile_end_max.tcl` edits a copy of the 1.0 `final.odb` (doc/eco.rst).
+The register is specified in doc/interface.rst, Tile end register.
+
+Release 1.1 is tag `v1.1`. Its layout and records come from commit 4de418b;
+the commit after it changes only the run records, documents and the make
+rule of the committed picture. From a clean checkout beside the locked files
+(made at 09ce0b3 with an empty build folder and moved forward to 4de418b,
+with no input of a 1.0 stage changed on the way), `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for both configurations (28 checks
+each, the 1.1 configuration with its frozen table against the 1.0 database
+and equivalence with the synthesized patched RTL) and every own check passed
+on both layouts, so release 1.1 is signed off ([run
+15](runs/15_release_1_1.rst)). `signoff run --release` gave SIGNOFF PASS for
+release 1.1 (29 checks, the record within its bars) and again for release
+1.0 (29 checks, lock compared).
+[Run 14](runs/14_tile_end_max.rst) holds the first two builds of the change
+and their two slew misses, which the script now repairs.
 
 ## Release 1.0
 
@@ -48,38 +54,40 @@ gives SIGNOFF PASS at every mode and corner with every one of the project's
 own checks passing, so the block is signed off. `signoff run --release` also
 gives SIGNOFF PASS (29 checks, with the record within 2%) ([run
 12](runs/12_release.rst)). A clean rebuild of the 1.0 layout from an empty
-build folder at commit 5339169 reproduced every figure of run 12 (run 14), and
-`make signoff` keeps rebuilding it unchanged.
+build folder reproduced every figure of run 12 twice, at commit 5339169 (run
+14) and at 09ce0b3 (run 15), and `make signoff` keeps rebuilding it
+unchanged.
 
 ## Targets and results
 
 Figures of release 1.0 come from `signoff run` and the project's own checks on
-the layout of commit c360751 (run 12, reproduced by the clean rebuild of run
-14), and those of release 1.1 from the same on the ECO layout of commit
-2cb2be0 (run 14). Both are in runs/signoff.csv. Macro paths, power and IR
+the layout of commit c360751 (run 12, reproduced by the clean rebuilds of runs
+14 and 15), and those of release 1.1 from the same on the ECO layout of commit
+4de418b (run 15). Both are in runs/signoff.csv. Macro paths, power and IR
 drop use the typical-only macro model, so those figures are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
 | Pixel lanes, rate, tile end | 4 to 8; 1,200 cycles a tile at 4 lanes; 192 cycles | 4 lanes; 1,056 cycles; 143 cycles (167 worst), on the final netlist as on RTL | 4 lanes; 1,056 cycles; 143 cycles (167 worst); gate simulation passes on both netlists |
-| Setup, func and shift, SS/TT/FF | met | met: +9.8 ps (SS, func) | met: +6.9 ps (SS, func) |
-| Hold, func and shift, SS/TT/FF | met (1.1: at least 6 ps) | met: +4.1 ps (FF), +18.8 ps (SS) | met: +6.1 ps (FF), +19.9 ps (SS) |
+| Setup, func and shift, SS/TT/FF | met | met: +9.8 ps (SS, func) | met: +5.0 ps (SS, func) |
+| Hold, func and shift, SS/TT/FF | met (1.1: at least 6 ps) | met: +4.1 ps (FF), +18.8 ps (SS) | met: +6.2 ps (FF), +20.0 ps (SS) |
 | Detailed route, DRC, LVS | clean | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass |
 | Outline and pins | frozen at RTL freeze, at most 27,100 um2 | die 208.224 x 130.140 um (27,098 um2), core 203.904 x 125.820 um, 47.9% at the start | unchanged: the frozen check holds ports, pins, pin order, outline and the place of every untouched cell |
-| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.95%, 98.83% | 58.48%, 0.95%, 98.81% |
+| Utilization, SLVT, clock-gated share | at most 70%, 32%, at least 98% | 58.3%, 0.95%, 98.83% | 58.49%, 0.96%, 98.81% |
 | Scan | chains of at most 400 | 48 chains, 243 to 355 flops, shift passes through all | 48 chains, 259 to 374 flops, shift passes through all |
 | Reset | no control output unknown after reset | 18 of 18 on RTL and the final netlist | 18 of 18 on RTL and the final netlist |
 | Static IR drop | at most 3% | 1.89% (13.2 mV) | 1.89% (13.2 mV) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | **missed**: 100 pins of the new cones over the 0.32 ns slew limit at SS (worst 0.371 ns), pending |
-| Clock spread at the flops (own) | at most 60 ps | 45.3 ps at SS, 32.1 ps at FF | 53.6 ps at SS |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met: worst 0.289 ns at SS against 0.32 ns; clock pins 54.6 ps at TT against 60 ps |
+| Clock spread at the flops (own) | at most 60 ps | 45.3 ps at SS, 32.1 ps at FF | 46.3 ps at SS, 32.7 ps at FF |
 | Mutants | bars of the sign-off command | 28 of 30 (runs/13), 20 of 20 in control logic | 29 of 30 on the patched RTL (survivor 6), 20 of 20 in control logic |
-| Change (1.1 goals) | at most 560 cells added, 160 removed, 3,200 nets rerouted | | 455 cells added, 125 removed, 3 resized, none moved, 2,858 nets rerouted |
+| Change (1.1 goals) | at most 560 cells added, 160 removed, 3,200 nets rerouted | | 473 cells added, 125 removed, 2 resized, none moved, 2,975 nets rerouted |
 | Power (workload) | reported | 90.6 mW at TT, 75.2 mW of it in the register files | 90.7 mW at TT, 75.2 mW of it in the register files |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), own checks pass; `--release` 29 checks | **not signed off**: SIGNOFF FAIL, 26 passed, clocks (slew 62.4 ps at TT on 2 pins) and electrical missed, both pending |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks), own checks pass; `--release` 29 checks | SIGNOFF PASS (28 checks, frozen and equivalence among them), own checks pass; `--release` 29 checks |
 
 ## Status
 
-Signed off: specification, model, RTL (frozen at commit 7aa52a2), bench
+Signed off, for release 1.0 and for release 1.1 on its patched RTL and
+bench: specification, model, RTL (frozen at commit 7aa52a2), bench
 (twelve runs, coverage 100% of lines and 99.7% of branches with no exclusions,
 and two FRAME_ERRORS carry benches run by CI), constraints for `func` and
 `shift`, the flow from RTL to a routed GDS with the hold ECO stage and the
@@ -104,15 +112,24 @@ Open and known weak points:
   `tb/counter_carry_tb.sv` loads the counter below each carry. Neither fits the
   command. `frame_carry` is 4.3 million cycles, and the command's mutated
   netlist has no register names to load, so CI runs both benches on their own.
-- The hold ECO stage's delay cells went through sign-off for the first time on
-  release 1.1 (two cells, run 14).
 - The tightest hold of release 1.0 is +4.1 ps at FF, between the S2 and S3
   clock gates of bank 1, and the tightest setup +9.8 ps on the crossbar's clock
-  gate enables (runs/12). Release 1.1 lifts that hold path with an RVT driver.
-- The CI run with the release 1.1 steps took 24 and 27 minutes at 8 threads from an
-  empty build folder (commits 184d8e9 and 1da8b96), the first while the machine was routing at the
-  same time; 18.8 minutes before the 1.1 steps were added, on a quieter one
-  (runs/13).
+  gate enables (runs/12). Release 1.1 lifts that hold path with an RVT driver;
+  its tightest setup is +5.0 ps on the same kind of gate enable, and its
+  tightest hold +6.2 ps at FF (run 15).
+- Release 1.1's worst clock pin slew is 54.6 ps at TT against 60 ps, on a new
+  flop of the port framing (`tile_end_open`) on an ungated leaf of the
+  register tree: the bare clock has few leaves near the mean arrival, so the
+  nearest one that qualifies can be far from the new flop. The ECO script keeps new flops off leaves of
+  35 ps or more at SS, and a leaf of 15 ps took this one. A later change with
+  more ungated flops would want a root buffer of its own for them, as the new
+  gates have.
+- The ECO script's clock checks rest on signed-off slews: the placement
+  estimate that it first used read about 51 ps on leaves signed off at 20 ps,
+  and no rise on the leaf that sign-off then failed (run 15).
+- CI runs its steps in three lanes and took 12.1 minutes from a clean clone
+  with an empty HOME at commit 4bab7e9, beside stages of a rebuild (run 15);
+  run one after another they took 24 to 27 minutes (run 14).
 - `eco/cones.py` judges changed registers only in the modules that the patch
   edits (`ipa_core_counters`, `ipa_ahb_regs`). The RTL of the others is the
   same, and the sign-off command's equivalence check of the whole final
@@ -132,12 +149,13 @@ Python 3 with NumPy and pytest. The ASAP7 kit is read at run time from
 
 ## Use
 
-The test command, run by CI on every landing (24 to 27 minutes at 8 threads from an
-empty build folder, commits 184d8e9 and 1da8b96):
+The test command, run by CI on every landing (12 minutes from an empty build
+folder at commit 4bab7e9, with the sign-off lanes at `CI_THREADS` = 6):
 
     make ci
 
-It runs the model's tests, `signoff run signoff/carambola_ipa.toml --only
+It runs three lanes side by side, each printing its steps once all have
+ended: the model's tests, `signoff run signoff/carambola_ipa.toml --only
 lock,design,bench,coverage,mutants`, the bench's `frame_carry` run
 (`tb/run_bench.sh frame_carry`, 4,100 faulty tiles), the lock, model tests, bench, coverage and
 mutants of release 1.1 in its patched copy, the FRAME_ERRORS carry
@@ -160,10 +178,13 @@ its patched copy, building the ECO layout first. `make signoff
 SIGNOFF_FLAGS=--record` also writes both configurations' rows of
 `runs/signoff.csv`. From an empty build folder it takes between about three
 and five hours on a machine of this kind: the detailed route of release 1.0
-took 4,131 s at 12 threads in run 14 and 8,097 s on another machine, the ECO's
-route about 20 minutes and its hold ECO route about 12 more, each needing
-about 30 GB, so nothing else large should run beside them. A clean checkout of
-79418dc reproduced every figure of run 12 (run 14).
+took 4,131 s at 12 threads in run 14, 5,161 s in run 15 and 8,097 s on another
+machine, the ECO's route 20 to 25 minutes and its hold ECO route about 10
+more, each needing about 30 GB, and each sign-off run about 14 minutes at up
+to 25 GB, so nothing else large should run beside them. In run 15, `make final
+views` of release 1.0 took 2 hours 6 minutes, the change's stages 44 minutes,
+and `make signoff` then 45 minutes. Clean checkouts of 79418dc (run 14) and 09ce0b3 (run 15)
+reproduced every figure of run 12.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make groute`, `make route`, `make eco` (the hold ECO on the routed database),
@@ -173,7 +194,7 @@ also run by `make views`), `make check-views-fault`, `make check-floorplan`,
 `make eco-apply ECO=name` (applies `eco/name.patch` to an export of the
 checkout for a change after sign-off), `make tile-end-max`, `make
 tile-end-max-views` and `make tile-end-max-signoff` (release 1.1, also run by
-`make signoff`), `make runs/14_tile_end_max.png`, and `tb/run_bench.sh [test]` for quick
+`make signoff`), `make runs/15_tile_end_max.png`, and `tb/run_bench.sh [test]` for quick
 bench runs. `python3 model/gen_cases.py` writes the test cases in
 `tests/cases/`.
 
