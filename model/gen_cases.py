@@ -383,6 +383,40 @@ def review_beats():
     return beats
 
 
+# Tile end register
+
+# The case opens with 363 stray beats, the last with tlast, which the bench sends right after a core reset that
+# cuts a tile. Three stray beats and a short tile follow, because the bench sends the case again from those stray
+# beats after a core reset at beat 360. Tiles 2, 4, 7 and 9 are held at the output in turn, with a short tile by
+# tlast, a short tile by tuser or the excess beats of a long tile behind them. Tiles 10 to 12 are held until their
+# tile ends reach 65,534, 65,536 and 65,535 cycles. Tiles 14, 16 and 19 are faulty tiles that wrong framing would
+# take for measured ones (tlast on beat 362 then a stray tlast, a tuser and tlast beat as beat 363, tlast on beat
+# 364), each with a good tile behind it. Tile 21 is cut off by a core reset after beat 360.
+def tile_end_max_beats():
+    rs = np.random.RandomState(6000)
+    tiles = [model.tile_beats(camera_tile(kind % 16, 6100 + kind)) for kind in range(22)]
+    beats = stray_beats(np.random.RandomState(6001), 363, tlast=True)
+    beats += stray_beats(rs, 3, tlast=True)
+    beats += first_beats(tiles[0], 60, tlast=True)
+    beats += tiles[1] + tiles[2]
+    beats += stray_beats(rs, 2, tlast=True)
+    beats += first_beats(tiles[3], 50, tlast=True)
+    beats += tiles[4]
+    beats += first_beats(tiles[5], 40, tlast=False)
+    beats += tiles[6]
+    beats += first_beats(tiles[7], 363, tlast=False) + stray_beats(rs, 3, tlast=True)
+    beats += stray_beats(rs, 2, tlast=False)
+    for tile in tiles[8:14]:
+        beats += tile
+    beats += first_beats(tiles[14], 362, tlast=True) + stray_beats(rs, 1, tlast=True)
+    beats += tiles[15]
+    beats += first_beats(tiles[16], 362, tlast=False) + first_beats(tiles[17], 1, tlast=True)
+    beats += tiles[18]
+    beats += first_beats(tiles[19], 363, tlast=False) + stray_beats(rs, 1, tlast=True)
+    beats += tiles[20] + tiles[21]
+    return beats
+
+
 def stream(tiles):
     beats = []
     for tile in tiles:
@@ -401,6 +435,7 @@ def case_streams():
         "drain_wait": stream([drain_wait_tile(100)]),
         "frame_carry": frame_carry_beats(),
         "review_cases": review_beats(),
+        "tile_end_max": tile_end_max_beats(),
     }
 
 

@@ -397,7 +397,7 @@ module carambola_ipa #(
   wire tile_done = record_out & (cand_data[9:8] == 2'd3);
   wire busy_in = input_busy | select_busy | records_pending;
   wire snapshot_ack;
-  wire [191:0] snapshot_data;
+  wire [207:0] snapshot_data;
   wire clear_ack;
   wire core_busy;
 
@@ -411,6 +411,10 @@ module carambola_ipa #(
     .input_stall      (input_stall),
     .output_stall     (output_stall),
     .bank_stall       (bank_stall),
+    .beat_valid       (s_axis_tvalid),
+    .beat_ready       (s_axis_tready),
+    .beat_user        (s_axis_tuser),
+    .beat_last        (s_axis_tlast),
     .clear_request    (clear_request),
     .clear_ack        (clear_ack),
     .snapshot_request (snapshot_request),

@@ -1,5 +1,5 @@
 // AHB-Lite register slave on hclk and the fabric side of every crossing.
-// Word accesses to the eight registers complete with no wait state, and every other
+// Word accesses to the nine registers complete with no wait state, and every other
 // transfer gets the two-cycle ERROR response. The counter shadows are refreshed by a
 // toggle handshake with the core and keep their values while the core is in reset.
 module ipa_ahb_regs (
@@ -28,7 +28,7 @@ module ipa_ahb_regs (
 
   output reg          snapshot_request,
   input  wire         snapshot_ack,
-  input  wire [191:0] snapshot_data
+  input  wire [207:0] snapshot_data
 );
 
   wire rst = ~hresetn;
@@ -52,8 +52,9 @@ module ipa_ahb_regs (
 
   // Address phase
   wire        start = hsel & hready & htrans[1];
-  wire        mapped = (hsize == 3'b010) & (haddr[11:5] == 7'd0) & (haddr[1:0] == 2'b00);
-  wire [2:0]  index = haddr[4:2];
+  wire        mapped = (hsize == 3'b010) & (haddr[11:6] == 6'd0) & (haddr[1:0] == 2'b00) &
+                       (~haddr[5] | (haddr[4:2] == 3'd0));
+  wire [3:0]  index = haddr[5:2];
 
   reg         write_pending;
   reg         error_pending;
@@ -72,7 +73,7 @@ module ipa_ahb_regs (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
     end else begin
-      write_pending <= start & mapped & hwrite & (index == 3'd0);
+      write_pending <= start & mapped & hwrite & (index == 4'd0);
       error_pending <= start & ~mapped;
       if (start & ~mapped) begin
         hreadyout <= 1'b0;
@@ -152,7 +153,7 @@ module ipa_ahb_regs (
 
   // Counter shadows
   wire         shadow_clk;
-  reg  [191:0] shadow;
+  reg  [207:0] shadow;
 
   ipa_clock_gate u_gate_shadow (
     .clk     (hclk),
@@ -163,7 +164,7 @@ module ipa_ahb_regs (
 
   always @(posedge shadow_clk) begin
     if (rst) begin
-      shadow <= 192'd0;
+      shadow <= 208'd0;
     end else begin
       shadow <= snapshot_data;
     end
@@ -174,14 +175,15 @@ module ipa_ahb_regs (
 
   always @(*) begin
     case (index)
-      3'd0: read_value = {31'd0, enable_now};
-      3'd1: read_value = {29'd0, core_enabled_hclk, core_busy_hclk, core_reset_hclk};
-      3'd2: read_value = shadow[31:0];
-      3'd3: read_value = shadow[63:32];
-      3'd4: read_value = shadow[95:64];
-      3'd5: read_value = shadow[127:96];
-      3'd6: read_value = shadow[159:128];
-      default: read_value = shadow[191:160];
+      4'd0: read_value = {31'd0, enable_now};
+      4'd1: read_value = {29'd0, core_enabled_hclk, core_busy_hclk, core_reset_hclk};
+      4'd2: read_value = shadow[31:0];
+      4'd3: read_value = shadow[63:32];
+      4'd4: read_value = shadow[95:64];
+      4'd5: read_value = shadow[127:96];
+      4'd6: read_value = shadow[159:128];
+      4'd7: read_value = shadow[191:160];
+      default: read_value = {16'd0, shadow[207:192]};
     endcase
   end
 

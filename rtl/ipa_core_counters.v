@@ -1,9 +1,10 @@
 // Event counters of the core clock domain and the core side of the snapshot handshake.
 // Events are registered before they are counted, so port timing stays off the counter
 // enables. A clear request clears the counters once and is acknowledged by level. A
-// snapshot request that differs from the acknowledge captures all six counters
-// into the holding register and flips the acknowledge, which tells the fabric side that
-// the holding register is stable until its next request.
+// snapshot request that differs from the acknowledge captures all six counters and the
+// largest tile end into the holding register and flips the acknowledge, which tells the
+// fabric side that the holding register is stable until its next request. The tile end
+// of a normal tile runs from the handshake of its beat 363 to that of its 64x64 record.
 module ipa_core_counters (
   input  wire         clk,
   input  wire         rst,
@@ -16,11 +17,16 @@ module ipa_core_counters (
   input  wire         output_stall,
   input  wire         bank_stall,
 
+  input  wire         beat_valid,
+  input  wire         beat_ready,
+  input  wire         beat_user,
+  input  wire         beat_last,
+
   input  wire         clear_request,
   output reg          clear_ack,
   input  wire         snapshot_request,
   output reg          snapshot_ack,
-  output reg  [191:0] snapshot_data,
+  output reg  [207:0] snapshot_data,
 
   input  wire         tile_done,
   input  wire         busy_in,
@@ -38,6 +44,80 @@ module ipa_core_counters (
     end else begin
       event_q <= {bank_stall, output_stall, input_stall, frame_error, record_out, tile_started};
       tile_done_q <= tile_done;
+    end
+  end
+
+  // Port beats
+  reg        beat_q;
+  reg        beat_user_q;
+  reg        beat_last_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      beat_q <= 1'b0;
+    end else begin
+      beat_q <= beat_valid & beat_ready;
+    end
+    beat_user_q <= beat_user;
+    beat_last_q <= beat_last;
+  end
+
+  // Port framing
+  // The beats are framed again here as they pass the port, by the rules of the input
+  // unit, because the tile end counts from the handshake of beat 363 and the input
+  // unit may take that beat from its buffer much later.
+  reg        port_open;
+  reg  [8:0] port_beats;
+  wire       port_final = (port_beats == 9'd362);
+  wire       port_clk;
+
+  ipa_clock_gate u_gate_port (
+    .clk     (clk),
+    .en      (beat_q | rst),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always @(posedge port_clk) begin
+    if (rst) begin
+      port_open <= 1'b0;
+      port_beats <= 9'd0;
+    end else if (beat_user_q) begin
+      port_open <= ~beat_last_q;
+      port_beats <= 9'd1;
+    end else if (port_open) begin
+      port_open <= ~port_final & ~beat_last_q;
+      port_beats <= port_beats + 9'd1;
+    end
+  end
+
+  wire tile_end_start = beat_q & ~beat_user_q & port_open & port_final & beat_last_q;
+
+  // Tile end of the measured tile
+  reg        tile_end_open;
+  reg [15:0] tile_end_count;
+  wire       tile_end_clk;
+
+  ipa_clock_gate u_gate_tile_end (
+    .clk     (clk),
+    .en      (tile_end_start | tile_end_open),
+    .scan_en (scan_en),
+    .gclk    (tile_end_clk)
+  );
+
+  always @(posedge tile_end_clk) begin
+    if (tile_end_start) begin
+      tile_end_count <= 16'd1;
+    end else if (tile_end_count != 16'hFFFF) begin
+      tile_end_count <= tile_end_count + 16'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      tile_end_open <= 1'b0;
+    end else begin
+      tile_end_open <= tile_end_start | (tile_end_open & ~tile_done_q);
     end
   end
 
@@ -66,6 +146,26 @@ module ipa_core_counters (
       clear_ack <= 1'b0;
     end else begin
       clear_ack <= clear_request;
+    end
+  end
+
+  // Largest tile end
+  reg  [15:0] tile_end_max;
+  wire        tile_end_update = tile_done_q & tile_end_open & (tile_end_count > tile_end_max);
+  wire        tile_end_max_clk;
+
+  ipa_clock_gate u_gate_tile_end_max (
+    .clk     (clk),
+    .en      (tile_end_update | clear | rst),
+    .scan_en (scan_en),
+    .gclk    (tile_end_max_clk)
+  );
+
+  always @(posedge tile_end_max_clk) begin
+    if (rst | clear) begin
+      tile_end_max <= 16'd0;
+    end else begin
+      tile_end_max <= tile_end_count;
     end
   end
 
@@ -132,7 +232,7 @@ module ipa_core_counters (
   );
 
   always @(posedge hold_clk) begin
-    snapshot_data <= counts;
+    snapshot_data <= {tile_end_max, counts};
   end
 
   always @(posedge clk) begin

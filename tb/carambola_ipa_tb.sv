@@ -35,6 +35,17 @@ module carambola_ipa_tb;
   localparam [11:0] INPUT_STALLS = 12'h014;
   localparam [11:0] OUTPUT_STALLS = 12'h018;
   localparam [11:0] BANK_STALLS = 12'h01C;
+  localparam [11:0] TILE_END_MAX = 12'h020;
+
+  // Offsets that must give ERROR: 0x24 to 0x3C, mapped offsets with a high address bit set, and unaligned ones
+  localparam integer UNMAPPED_COUNT = 25;
+  localparam [11:0] UNMAPPED [0:UNMAPPED_COUNT-1] = '{
+    12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h060, 12'h080, 12'h0A0, 12'h100,
+    12'h120, 12'h200, 12'h220, 12'h400, 12'h420, 12'h800, 12'h820, 12'hFFC, 12'h3E0, 12'h002, 12'h021, 12'h022,
+    12'h023};
+
+  // Largest tile end that TILE_END_MAX can hold
+  localparam integer TILE_END_SATURATED = 65535;
 
   // AHB transfer types and expected responses
   localparam [1:0] IDLE = 2'd0;
@@ -325,6 +336,62 @@ module carambola_ipa_tb;
     record_pointer = record_pointer + 1;
   endtask
 
+  // Tile end at the port. A measured tile opens the window at the handshake of its beat 363 with tlast, and the
+  // next 64x64 record closes it. A tile that ends while a CLEAR may still be on its way to the core counts in
+  // tile_end_kept only, so a read may give either figure.
+  reg framing_open = 1'b0;
+  integer framing_count = 0;
+  reg window_open = 1'b0;
+  integer window_start = 0;
+  integer tile_end_max = 0;
+  integer tile_end_kept = 0;
+  integer tile_end_last = 0;
+  integer tile_end_max_before = 0;
+  integer tile_end_kept_before = 0;
+  integer tile_end_changed = 0;
+  reg tile_end_in_reset = 1'b0;
+  integer measured_tiles = 0;
+  integer clear_writes = 0;
+  integer clear_write_cycle = 0;
+  integer clears_seen = 0;
+  integer clear_settled = 0;
+
+  task automatic tile_end_change;
+    tile_end_max_before = tile_end_max;
+    tile_end_kept_before = tile_end_kept;
+    tile_end_changed = cycle;
+  endtask
+
+  task automatic frame_beat(input bit user, input bit last);
+    if (user) begin
+      framing_open = !last;
+      framing_count = 1;
+    end else if (framing_open) begin
+      framing_count = framing_count + 1;
+      if (framing_count == BEATS_PER_TILE && last) begin
+        if (window_open)
+          fail($sformatf("a measured tile ends at the port while the one from cycle %0d waits for its 64x64 record",
+                         window_start));
+        window_open = 1'b1;
+        window_start = cycle;
+      end
+      if (framing_count == BEATS_PER_TILE || last) framing_open = 1'b0;
+    end
+  endtask
+
+  task automatic close_window;
+    integer span;
+    span = cycle - window_start;
+    tile_end_last = span;
+    if (span > TILE_END_SATURATED) span = TILE_END_SATURATED;
+    tile_end_change();
+    if (span > tile_end_kept) tile_end_kept = span;
+    if (cycle > clear_settled && span > tile_end_max) tile_end_max = span;
+    window_open = 1'b0;
+    measured_tiles = measured_tiles + 1;
+    $display("tile end %0d cycles from the last beat at cycle %0d", tile_end_last, window_start);
+  endtask
+
   // Core clock monitor
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -370,6 +437,30 @@ module carambola_ipa_tb;
     history_input_stalls[cycle % HISTORY] <= input_stalls_seen;
     history_output_stalls[cycle % HISTORY] <= output_stalls_seen;
 
+    // Tile end
+    if (!rst_n_seen2) begin
+      if (!tile_end_in_reset) tile_end_change();
+      tile_end_changed = cycle;
+      tile_end_in_reset = 1'b1;
+      framing_open = 1'b0;
+      window_open = 1'b0;
+      tile_end_max = 0;
+      tile_end_kept = 0;
+      clears_seen = clear_writes;
+    end else begin
+      tile_end_in_reset = 1'b0;
+      if (clears_seen != clear_writes) begin
+        clears_seen = clear_writes;
+        tile_end_change();
+        tile_end_max = 0;
+        tile_end_kept = 0;
+        clear_settled = clear_write_cycle + CLEAR_LOSS;
+      end
+      if (cycle >= 4 && cand_valid === 1'b1 && cand_ready === 1'b1 && cand_data[9:8] === 2'd3 && window_open)
+        close_window();
+      if (s_axis_tvalid && s_axis_tready === 1'b1) frame_beat(s_axis_tuser, s_axis_tlast);
+    end
+
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: the run did not end within %0d core cycles", watchdog_cycles));
       $finish;
@@ -408,6 +499,7 @@ module carambola_ipa_tb;
   reg hresetn_seen = 1'b1;
   reg address_taken = 1'b0;
   reg error_first = 1'b0;
+  reg clear_data_phase = 1'b0;
   integer hclk_edges = 0;
 
   always @(posedge hclk) begin
@@ -428,6 +520,13 @@ module carambola_ipa_tb;
     hresetn_seen <= hresetn;
     address_taken <= hresetn && hsel && htrans[1] && hready;
     error_first <= hresetn && hreadyout === 1'b0 && hresp === 1'b1;
+
+    // CLEAR writes as the slave takes them
+    if (clear_data_phase && hready === 1'b1 && hresetn && hresp === 1'b0 && hwdata[1] === 1'b1) begin
+      clear_write_cycle = cycle;
+      clear_writes = clear_writes + 1;
+    end
+    if (hready === 1'b1) clear_data_phase <= hresetn && hsel && htrans[1] && hwrite && haddr == CTRL && hsize == 3'd2;
   end
 
   // Waits
@@ -569,6 +668,7 @@ module carambola_ipa_tb;
       INPUT_STALLS: return "INPUT_STALLS";
       OUTPUT_STALLS: return "OUTPUT_STALLS";
       BANK_STALLS: return "BANK_STALLS";
+      TILE_END_MAX: return "TILE_END_MAX";
       CTRL: return "CTRL";
       default: return "STATUS";
     endcase
@@ -647,15 +747,54 @@ module carambola_ipa_tb;
     end
   endtask
 
+  // A TILE_END_MAX read agrees with the bench's figure, or with the one before it while a snapshot may still be
+  // older than the change
+  function automatic bit tile_end_agrees(input [31:0] value, input integer start);
+    if (value === 32'(tile_end_max) || value === 32'(tile_end_kept)) return 1'b1;
+    return start < tile_end_changed + SNAPSHOT_AGE &&
+           (value === 32'(tile_end_max_before) || value === 32'(tile_end_kept_before));
+  endfunction
+
+  function automatic string tile_end_expected();
+    if (tile_end_kept != tile_end_max) return $sformatf("%0d or %0d", tile_end_max, tile_end_kept);
+    return $sformatf("%0d", tile_end_max);
+  endfunction
+
+  task automatic check_tile_end(input string when);
+    reg [31:0] value;
+    integer start;
+    start = cycle;
+    ahb_read(TILE_END_MAX, value);
+    if (!tile_end_agrees(value, start))
+      fail($sformatf("TILE_END_MAX reads %0d %s, expected %s", value, when, tile_end_expected()));
+    else
+      $display("TILE_END_MAX %0d %s", value, when);
+  endtask
+
+  // Reads TILE_END_MAX 32 hclk cycles after the caller's last tile end, CLEAR or reset, so the shadow must show it
+  task automatic check_tile_end_exact(input integer expected, input string when);
+    reg [31:0] value;
+    wait_hclk(32);
+    if (tile_end_max != expected || tile_end_kept != expected)
+      fail($sformatf("the bench's own largest tile end is %0d %s, expected %0d", tile_end_max, when, expected));
+    ahb_read(TILE_END_MAX, value);
+    if (value !== 32'(expected)) fail($sformatf("TILE_END_MAX reads %0d %s, expected exactly %0d", value, when, expected));
+    else $display("TILE_END_MAX %0d %s", value, when);
+  endtask
+
   // Reads every register in one NONSEQ and SEQ burst once the block is idle and compares the counters
+  reg [31:0] tile_end_read = 32'd0;
+
   task automatic check_counters(input integer frame_errors, input bit enabled, input bit all_zero);
     integer index;
+    integer start;
     reg [31:0] expected [0:7];
     wait_hclk(80);
     @(posedge hclk);
-    for (index = 0; index < 8; index = index + 1)
+    start = cycle;
+    for (index = 0; index < 9; index = index + 1)
       pipe_set(index, 1'b0, 12'(4 * index), 3'd2, index == 0 ? NONSEQ : SEQ, 32'd0, OKAY);
-    ahb_run(8);
+    ahb_run(9);
     expected[0] = {31'd0, enabled};
     expected[1] = {29'd0, enabled, 2'b00};
     expected[2] = tiles_seen;
@@ -671,8 +810,20 @@ module carambola_ipa_tb;
       if (pipe_rdata[index] !== expected[index])
         fail($sformatf("%s reads %0d (%h), expected %0d", counter_name(12'(4 * index)), pipe_rdata[index],
                        pipe_rdata[index], expected[index]));
+    tile_end_read = pipe_rdata[8];
+    if (all_zero && tile_end_kept != 0) fail($sformatf("the bench's own tile end is %0d, not 0", tile_end_kept));
+    if (!tile_end_agrees(tile_end_read, start))
+      fail($sformatf("TILE_END_MAX reads %0d (%h), expected %s over %0d measured tiles", tile_end_read, tile_end_read,
+                     tile_end_expected(), measured_tiles));
     $display("counters: TILES_IN %0d RECORDS_OUT %0d FRAME_ERRORS %0d INPUT_STALLS %0d OUTPUT_STALLS %0d BANK_STALLS %0d",
              pipe_rdata[2], pipe_rdata[3], pipe_rdata[4], pipe_rdata[5], pipe_rdata[6], pipe_rdata[7]);
+    $display("TILE_END_MAX %0d", tile_end_read);
+  endtask
+
+  // With cand_ready high since the last core reset and no CLEAR, TILE_END_MAX holds the worst tile end of the run
+  task automatic check_tile_end_figure;
+    if (tile_end_read !== 32'(tile_end_worst))
+      fail($sformatf("TILE_END_MAX reads %0d, the worst tile end of the run is %0d", tile_end_read, tile_end_worst));
   endtask
 
   // Tile source
@@ -830,6 +981,7 @@ module carambola_ipa_tb;
       if (value == 0) fail("BANK_STALLS is 0 on the conflict case");
     end
     report_tile_end();
+    check_tile_end_figure();
   endtask
 
   task automatic test_workload;
@@ -923,6 +1075,7 @@ module carambola_ipa_tb;
     wait_clk(200);
     check_counters(0, 1'b1, 1'b0);
     report_tile_end();
+    check_tile_end_figure();
   endtask
 
   // Core reset alone, in mid-tile with records queued and again with records leaving
@@ -1087,6 +1240,7 @@ module carambola_ipa_tb;
     wait_clk(200);
     check_counters(0, 1'b1, 1'b0);
     report_tile_end();
+    check_tile_end_figure();
   endtask
 
   // CLEAR while INPUT_STALLS counts every cycle. A beat without tuser waits while disabled, CLEAR is written,
@@ -1156,35 +1310,40 @@ module carambola_ipa_tb;
         if (src_next != 0 || tiles_seen != 0) fail("a beat was taken while disabled");
 
         // Transfers that must have no effect; each write would set ENABLE
-        for (index = 0; index < 16; index = index + 1) begin
-          if (index / 2 != 2) begin
+        for (index = 0; index < 32; index = index + 1) begin
+          if (index % 16 / 2 != 2) begin
             @(posedge hclk);
-            pipe_set(0, index % 2 == 0, CTRL, 3'(index / 2), NONSEQ, 32'd1, ERROR);
+            pipe_set(0, index % 2 == 0, index < 16 ? CTRL : TILE_END_MAX, 3'(index % 16 / 2), NONSEQ, 32'd1, ERROR);
             ahb_run(1);
           end
         end
-        for (index = 0; index < 24; index = index + 1) begin
-          case (index / 2)
-            0: address = 12'h020;
-            1: address = 12'h024;
-            2: address = 12'h040;
-            3: address = 12'h080;
-            4: address = 12'h100;
-            5: address = 12'h200;
-            6: address = 12'h400;
-            7: address = 12'h800;
-            8: address = 12'hFFC;
-            9: address = 12'h820;
-            10: address = 12'h3E0;
-            default: address = 12'h03C;
-          endcase
+        for (index = 0; index < 2 * UNMAPPED_COUNT; index = index + 1) begin
           @(posedge hclk);
-          pipe_set(0, index % 2 == 0, address, 3'd2, NONSEQ, 32'd1, ERROR);
+          pipe_set(0, index % 2 == 0, UNMAPPED[index / 2], 3'd2, NONSEQ, 32'd1, ERROR);
           ahb_run(1);
         end
 
+        // Bytes and halfwords at 0x21 to 0x23
+        for (index = 0; index < 12; index = index + 1) begin
+          @(posedge hclk);
+          pipe_set(0, index % 2 == 0, TILE_END_MAX + 12'(1 + index / 4), 3'(index / 2 % 2), NONSEQ, 32'd1, ERROR);
+          ahb_run(1);
+        end
+
+        // ENABLE written to TILE_END_MAX: CTRL reads 0 in the next data phase and the waiting beat stays out
+        @(posedge hclk);
+        pipe_set(0, 1'b1, TILE_END_MAX, 3'd2, NONSEQ, 32'd1, OKAY);
+        pipe_set(1, 1'b0, CTRL, 3'd2, NONSEQ, 32'd0, OKAY);
+        ahb_run(2);
+        if (pipe_rdata[1] !== 32'd0) fail($sformatf("CTRL reads %h right after a write of 1 to TILE_END_MAX", pipe_rdata[1]));
+        repeat (20) begin
+          @(posedge clk);
+          if (s_axis_tready !== 1'b0) fail("s_axis_tready rose after a write of 1 to TILE_END_MAX");
+        end
+
         // Writes to read-only registers are ignored with OKAY
-        for (index = 1; index < 8; index = index + 1) ahb_write(12'(4 * index), 32'hFFFF_FFFF);
+        for (index = 1; index < 9; index = index + 1) ahb_write(12'(4 * index), 32'hFFFF_FFFF);
+        check_tile_end("after writes to the read-only registers");
 
         // IDLE and BUSY with hsel, and NONSEQ without hsel
         @(posedge hclk);
@@ -1298,6 +1457,275 @@ module carambola_ipa_tb;
     wait_clk(200);
     check_counters(0, 1'b1, 1'b0);
     if (tiles_seen != 2 || records_seen != 2 * RECORDS_PER_TILE) fail("the bench's own counts after CLEAR are wrong");
+    check_tile_end_register();
+  endtask
+
+  // Output holds from the handshake of a given beat
+  integer hold_start = 0;
+
+  task automatic hold_from_beat(input integer beat);
+    wait (src_next > beat);
+    ready_mode = READY_LOW;
+    hold_start = cycle;
+  endtask
+
+  task automatic release_hold(input integer cycles);
+    while (cycle < hold_start + cycles) @(posedge clk);
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic wait_beat(input integer beat, input integer cycles, input string what);
+    integer start;
+    start = cycle;
+    while (src_next <= beat && cycle - start < cycles) @(posedge clk);
+    if (src_next <= beat) fail($sformatf("%s was not taken within %0d cycles", what, cycles));
+  endtask
+
+  task automatic expect_window(input string what);
+    if (!window_open) fail($sformatf("%s, but the held tile's 64x64 record has already left", what));
+  endtask
+
+  // Reads TILE_END_MAX with its address phase in the first hclk cycle after the caller's reset release
+  task automatic read_first_cycle(output [31:0] value);
+    pipe_set(0, 1'b0, TILE_END_MAX, 3'd2, NONSEQ, 32'd0, OKAY);
+    ahb_run(1);
+    value = pipe_rdata[0];
+    $display("TILE_END_MAX %0d in the first cycle after a reset", value);
+  endtask
+
+  // TILE_END_MAX against the bench's own measurement. Measured tiles are held at the output while stray beats,
+  // faulty tiles, a CLEAR, a fabric reset or a snapshot meet them, each hold longer than the last, so that a tile
+  // measured wrongly shows in the largest tile end. Two core resets drop a held tile and a tile at beat 360.
+  localparam integer HOLD_CLEAR = 600;
+  localparam integer HOLD_SHORT = 900;
+  localparam integer HOLD_LONG = 1300;
+  localparam integer HOLD_FABRIC = 1600;
+
+  // Lets the 64x64 record of a held tile go exactly `tile_end` cycles after its beat 363. The records before it
+  // leave in the last RELEASE_LEAD cycles, and cand_ready rises at the falling edge before the last cycle, so the
+  // record transfers at the next rising edge but one.
+  localparam integer RELEASE_LEAD = 2000;
+
+  task automatic release_at_tile_end(input integer tile, input integer tile_end);
+    integer last_record;
+    last_record = (tile + 1) * RECORDS_PER_TILE - 1;
+    @(negedge clk);
+    expect_window($sformatf("tile %0d held to a tile end of %0d", tile, tile_end));
+    while (cycle < window_start + tile_end - RELEASE_LEAD) @(posedge clk);
+    @(negedge clk);
+    hold_record = records_seen + last_record - record_pointer;
+    ready_mode = READY_HOLD;
+    while (cycle < window_start + tile_end - 1) @(negedge clk);
+    if (record_pointer != last_record || cand_valid !== 1'b1 || cand_ready !== 1'b0)
+      fail($sformatf("the 64x64 record of tile %0d does not wait %0d cycles after its beat 363", tile, tile_end));
+    ready_mode = READY_HIGH;
+    hold_record = -1;
+  endtask
+
+  task automatic check_held_tile_end(input integer tile, input integer tile_end, input integer expected);
+    record_limit = (tile + 1) * RECORDS_PER_TILE;
+    fork
+      send_beats(tile_first[tile], tile_first[tile + 1]);
+      begin
+        hold_from_beat(tile_last[tile]);
+        release_at_tile_end(tile, tile_end);
+      end
+    join
+    wait_records(4000);
+    if (tile_end_last != tile_end) fail($sformatf("tile %0d ended after %0d cycles, not %0d", tile, tile_end_last, tile_end));
+    check_tile_end_exact(expected, $sformatf("after a tile end of %0d", tile_end));
+  endtask
+
+  // CLEAR, then faulty tiles and stray beats that must start no measurement, then the good tile behind them. The
+  // last beat of the sequence is taken while records of its tiles still wait, so a tile end started by mistake
+  // would close on their 64x64 record.
+  task automatic check_unmeasured(input integer first, input integer good, input string what);
+    integer measured;
+    ahb_write(CTRL, 32'd3);
+    check_tile_end_exact(0, {"after CLEAR before ", what});
+    measured = measured_tiles;
+    record_limit = good * RECORDS_PER_TILE;
+    send_beats(tile_first[first], tile_first[good]);
+    if (record_pointer >= record_limit) fail($sformatf("every record of %s left before its last beat", what));
+    wait_records(4000);
+    if (measured_tiles != measured) fail($sformatf("the bench measured a tile in %s", what));
+    check_tile_end_exact(0, {"after ", what});
+
+    record_limit = (good + 1) * RECORDS_PER_TILE;
+    send_beats(tile_first[good], tile_first[good + 1]);
+    wait_records(4000);
+    if (measured_tiles != measured + 1 || tile_end_last < 1 || tile_end_last > TILE_END_LIMIT)
+      fail($sformatf("tile %0d after %s measured %0d times, last tile end %0d", good, what, measured_tiles - measured,
+                     tile_end_last));
+    check_tile_end_exact(tile_end_last, $sformatf("after tile %0d behind %s", good, what));
+  endtask
+
+  task automatic check_tile_end_register;
+    reg [31:0] value;
+    integer before_reset;
+
+    // Core reset while workload tile 6 waits for its last records
+    record_limit = 7 * RECORDS_PER_TILE;
+    fork
+      send_beats(tile_first[6], tile_first[8]);
+      begin
+        hold_from_beat(tile_last[6]);
+        wait_clk(200);
+        check_tile_end("with tile 6 held");
+        expect_window("core reset with tile 6 held");
+        if (!framing_open) fail("no tile is open at the port when the core reset comes");
+        before_reset = tile_end_max;
+        assert_core_reset();
+      end
+    join
+    wait_clk(20);
+    poll_status(0, 1'b1, 40, "CORE_RESET");
+    ahb_read(TILE_END_MAX, value);
+    if (value !== 32'(before_reset)) fail($sformatf("TILE_END_MAX reads %0d in core reset, expected %0d", value, before_reset));
+    while (cycle < reset_cycle + 200) @(posedge clk);
+    ready_mode = READY_HIGH;
+    release_core_reset();
+    read_first_cycle(value);
+    if (value !== 32'(before_reset) && value !== 32'd0)
+      fail($sformatf("TILE_END_MAX reads %0d in the first cycle after a core reset, expected %0d or 0", value, before_reset));
+    wait_hclk(32);
+    ahb_read(TILE_END_MAX, value);
+    if (value !== 32'd0) fail($sformatf("TILE_END_MAX reads %0d 32 hclk cycles after a core reset, expected 0", value));
+
+    // After the reset, 363 stray beats with tlast on the last, more stray beats and a short tile, then a measured
+    // tile. Framing kept open across the reset would end a tile at the 363rd stray beat.
+    load_case("tile_end_max");
+    record_limit = RECORDS_PER_TILE;
+    send_beats(0, tile_first[1]);
+    wait_records(4000);
+    check_tile_end_exact(0, "after 363 stray beats, stray beats and a short tile");
+    record_limit = 2 * RECORDS_PER_TILE;
+    send_beats(tile_first[1], tile_first[2]);
+    wait_records(4000);
+    check_tile_end_exact(tile_end_last, "after tile 1");
+
+    // Stray beats and a short tile by tlast behind held tile 2, a snapshot and a CLEAR in the hold
+    record_limit = 4 * RECORDS_PER_TILE;
+    fork
+      send_beats(tile_first[2], tile_first[4]);
+      begin
+        hold_from_beat(tile_last[2]);
+        wait_beat(tile_last[3], 2000, "the tlast of the short tile behind held tile 2");
+        check_tile_end("with tile 2 held");
+        ahb_write(CTRL, 32'd3);
+        wait_hclk(40);
+        check_tile_end("after CLEAR with tile 2 held");
+        expect_window("CLEAR with tile 2 held");
+        release_hold(HOLD_CLEAR);
+      end
+    join
+    wait_records(4000);
+    wait_hclk(40);
+    check_tile_end("after tile 2 and the short tile");
+
+    // A short tile by tuser behind held tile 4, then tile 6 with the output free
+    record_limit = 7 * RECORDS_PER_TILE;
+    fork
+      send_beats(tile_first[4], tile_first[7]);
+      begin
+        hold_from_beat(tile_last[4]);
+        wait_beat(tile_last[5], 2000, "the last beat of the short tile behind held tile 4");
+        expect_window("the short tile by tuser taken");
+        release_hold(HOLD_SHORT);
+      end
+    join
+    wait_records(4000);
+    wait_hclk(40);
+    check_tile_end("after tiles 4 to 6");
+
+    // A write is ignored, and a read in the data phase of a write to TILE_END_MAX or CTRL returns the register
+    @(posedge hclk);
+    pipe_set(0, 1'b1, TILE_END_MAX, 3'd2, NONSEQ, 32'd0, OKAY);
+    pipe_set(1, 1'b0, TILE_END_MAX, 3'd2, NONSEQ, 32'd0, OKAY);
+    pipe_set(2, 1'b1, CTRL, 3'd2, NONSEQ, 32'd1, OKAY);
+    pipe_set(3, 1'b0, TILE_END_MAX, 3'd2, NONSEQ, 32'd0, OKAY);
+    ahb_run(4);
+    if (pipe_rdata[1] !== 32'(tile_end_max))
+      fail($sformatf("TILE_END_MAX reads %0d right after a write of 0, expected %0d", pipe_rdata[1], tile_end_max));
+    if (pipe_rdata[3] !== 32'(tile_end_max))
+      fail($sformatf("TILE_END_MAX reads %0d right after a write of 1 to CTRL, expected %0d", pipe_rdata[3], tile_end_max));
+
+    // Long tile held from its beat 363, with its excess beats up to tlast taken in the hold
+    record_limit = 9 * RECORDS_PER_TILE;
+    fork
+      send_beats(tile_first[7], tile_first[9]);
+      begin
+        hold_from_beat(tile_last[7]);
+        wait_beat(tile_last[7] + 3, 2000, "the tlast after the long tile");
+        release_hold(HOLD_LONG);
+      end
+    join
+    wait_records(4000);
+    wait_hclk(40);
+    check_tile_end("after the long tile and tile 8");
+
+    // Fabric reset while tile 9 is held: the shadow reads 0 until its first copy, and the core goes on measuring
+    record_limit = 10 * RECORDS_PER_TILE;
+    fork
+      send_beats(tile_first[9], tile_first[10]);
+      begin
+        hold_from_beat(tile_last[9]);
+        wait_clk(100);
+        check_tile_end("with tile 9 held");
+        @(posedge hclk);
+        hresetn <= 1'b0;
+        wait_hclk(8);
+        hresetn <= 1'b1;
+        read_first_cycle(value);
+        if (value !== 32'd0) fail($sformatf("TILE_END_MAX reads %0d in the first cycle after a fabric reset", value));
+        wait_hclk(32);
+        check_tile_end("32 hclk cycles after a fabric reset with tile 9 held");
+        expect_window("fabric reset with tile 9 held");
+        ahb_write(CTRL, 32'd1);
+        release_hold(HOLD_FABRIC);
+      end
+    join
+    wait_records(4000);
+    wait_hclk(40);
+    check_tile_end("after tile 9");
+
+    // Tile ends of 65,534 and 65,536, CLEAR, 65,535, then tile 13 with the output free. The tile past 65,535 comes
+    // while the register holds 65,534, so a count that wraps shows.
+    check_held_tile_end(10, TILE_END_SATURATED - 1, TILE_END_SATURATED - 1);
+    check_held_tile_end(11, TILE_END_SATURATED + 1, TILE_END_SATURATED);
+    ahb_write(CTRL, 32'd3);
+    check_tile_end_exact(0, "after CLEAR at saturation");
+    check_held_tile_end(12, TILE_END_SATURATED, TILE_END_SATURATED);
+    record_limit = 14 * RECORDS_PER_TILE;
+    send_beats(tile_first[13], tile_first[14]);
+    wait_records(4000);
+    check_tile_end_exact(TILE_END_SATURATED, "after saturation and a shorter tile");
+
+    // Beat 363 with tlast only by mistake: a stray tlast after a short tile of 362 beats, a tuser and tlast beat
+    // after 362 beats, and tlast on beat 364 of a long tile
+    check_unmeasured(14, 15, "a short tile ended at beat 362 and a stray tlast");
+    check_unmeasured(16, 18, "a short tile ended by a single-beat tile at beat 363");
+    check_unmeasured(19, 20, "a long tile with tlast on beat 364");
+
+    // Core reset after beat 360 of tile 21; the three stray beats before tile 0 must not complete that tile
+    record_limit = 22 * RECORDS_PER_TILE;
+    send_beats(tile_first[21], tile_first[21] + 360);
+    if (record_pointer < 21 * RECORDS_PER_TILE) fail("tile 20 is not out when beat 360 of tile 21 is taken");
+    before_reset = tile_end_max;
+    assert_core_reset();
+    wait_clk(60);
+    release_core_reset();
+    read_first_cycle(value);
+    if (value !== 32'(before_reset) && value !== 32'd0)
+      fail($sformatf("TILE_END_MAX reads %0d in the first cycle after a core reset, expected %0d or 0", value, before_reset));
+    wait_hclk(32);
+    ahb_read(TILE_END_MAX, value);
+    if (value !== 32'd0) fail($sformatf("TILE_END_MAX reads %0d 32 hclk cycles after a core reset, expected 0", value));
+    record_limit = 2 * RECORDS_PER_TILE;
+    send_beats(tile_first[0] - 3, tile_first[2]);
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(1, 1'b1, 1'b0);
   endtask
 
   // Late final updates in bank 7 at the end of every block row, first with cand_ready high, then again from a
@@ -1520,7 +1948,7 @@ module carambola_ipa_tb;
         "gaps": watchdog_cycles = 20000;
         "core_reset": watchdog_cycles = 20000;
         "fabric_reset": watchdog_cycles = 20000;
-        "registers": watchdog_cycles = 25000;
+        "registers": watchdog_cycles = 280000;
         "frame_errors": watchdog_cycles = 20000;
         "flat_after_busy": watchdog_cycles = 10000;
         "conflicts": watchdog_cycles = 20000;

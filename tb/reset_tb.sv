@@ -219,9 +219,9 @@ module reset_tb;
         bad_responses = {bad_responses, $sformatf(" 0x%h", offset)};
       end
     end
-    transfer(1'b0, 12'h020, 32'd0, read_data, response);
+    transfer(1'b0, 12'h024, 32'd0, read_data, response);
     if (response !== 1'b1) begin
-      bad_responses = {bad_responses, " 0x20 (no ERROR)"};
+      bad_responses = {bad_responses, " 0x24 (no ERROR)"};
     end
     transfer(1'b1, 12'h000, 32'd1, read_data, response);
     enabled_cycle = -1;
@@ -258,7 +258,7 @@ module reset_tb;
     result(unknown_reads.len() == 0, "hrdata_known", detail);
     detail = {"wrong response at", bad_responses};
     if (bad_responses.len() == 0) begin
-      detail = "OKAY for every register, ERROR for 0x20";
+      detail = "OKAY for every register, ERROR for 0x24";
     end
     result(bad_responses.len() == 0, "responses", detail);
     detail = "s_axis_tready not high within 32 core cycles of the ENABLE write";

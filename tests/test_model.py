@@ -305,7 +305,7 @@ def test_cases_are_current(tmp_path):
 
 
 @pytest.mark.parametrize("case", ["workload", "noise", "flat_after_busy", "conflicts", "frame_errors",
-                                  "late_updates", "drain_wait", "frame_carry", "review_cases"])
+                                  "late_updates", "drain_wait", "frame_carry", "review_cases", "tile_end_max"])
 def test_case_files_agree_with_the_model(case):
     beats = [model.word_beat(word) for word in read_hex(CASES / f"{case}.beats.hex")]
     records = read_hex(CASES / f"{case}.records.hex")
@@ -407,3 +407,25 @@ def test_review_case_framing():
                                                 (199, True, 4), (363, False, None)]
     assert tiles[11].first_beat == tiles[10].first_beat + 363
     assert tiles[13].first_beat == tiles[12].first_beat + 199
+
+
+def test_tile_end_max_case_framing():
+    beats = gen_cases.tile_end_max_beats()
+    tiles, _ = model.run(beats)
+    kinds = [(t.beats, t.faulty) for t in tiles]
+    assert kinds == [(60, True), (363, False), (363, False), (50, True), (363, False), (40, True), (363, False),
+                     (363, True)] + [(363, False)] * 6 + [(362, True), (363, False), (362, True), (1, True),
+                                                          (363, False), (363, True), (363, False), (363, False)]
+    assert [b.tlast for b in beats[:363]] == [0] * 362 + [1]
+    assert not any(b.tuser for b in beats[:366])
+    assert tiles[0].first_beat == 363 + 3
+    assert tiles[3].first_beat == tiles[2].first_beat + 363 + 2
+    assert tiles[6].first_beat == tiles[5].first_beat + 40
+    assert tiles[8].first_beat == tiles[7].first_beat + 363 + 3 + 2
+
+    # Beats that would end a tile at beat 363 if the framing went wrong
+    assert beats[tiles[14].first_beat + 361].tlast == 1
+    assert tiles[15].first_beat == tiles[14].first_beat + 362 + 1 and beats[tiles[15].first_beat - 1].tlast == 1
+    assert tiles[17].first_beat == tiles[16].first_beat + 362 and beats[tiles[17].first_beat].tlast == 1
+    assert tiles[20].first_beat == tiles[19].first_beat + 364 and beats[tiles[20].first_beat - 1].tlast == 1
+    assert not any(b.tlast for b in beats[tiles[19].first_beat:tiles[19].first_beat + 363])
