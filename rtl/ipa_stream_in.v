@@ -1,6 +1,8 @@
 // Tile input and segment issue. Beats land in a two-entry buffer, and the framer at its head turns them into
 // exactly 363 beats a tile: it starts a tile on tuser, pads a short tile with zero beats and drops beats that
-// belong to no tile. The gearbox holds two beats and issues one step a cycle, LANES + 2 samples of one row at
+// belong to no tile. A tuser beat taken between tiles starts its tile whatever enable does later, and one
+// taken while the port still has a tile open is held, with tready low, until the framer starts it with enable
+// high. The gearbox holds two beats and issues one step a cycle, LANES + 2 samples of one row at
 // an even offset, and the issue register presents the step to the Sobel stage until stall lets it go. A row
 // takes 64 / LANES steps.
 module ipa_stream_in #(
@@ -62,13 +64,16 @@ module ipa_stream_in #(
   reg  [119:0] entry0_data;
   reg          entry0_user;
   reg          entry0_last;
+  reg          entry0_admitted;
   reg  [119:0] entry1_data;
   reg          entry1_user;
   reg          entry1_last;
+  reg          entry1_admitted;
   reg          write_pointer;
   reg          read_pointer;
   reg  [1:0]   buffer_count;
   reg          port_idle;
+  reg          held_user;
 
   wire         push = s_axis_tvalid & s_axis_tready;
   wire         pop;
@@ -90,22 +95,30 @@ module ipa_stream_in #(
     .gclk    (entry1_clk)
   );
 
+  // A tuser beat taken between tiles was admitted by enable at the port
   always @(posedge entry0_clk) begin
-    entry0_data <= s_axis_tdata[119:0];
-    entry0_user <= s_axis_tuser;
-    entry0_last <= s_axis_tlast;
+    entry0_data     <= s_axis_tdata[119:0];
+    entry0_user     <= s_axis_tuser;
+    entry0_last     <= s_axis_tlast;
+    entry0_admitted <= s_axis_tuser & port_idle;
   end
 
   always @(posedge entry1_clk) begin
-    entry1_data <= s_axis_tdata[119:0];
-    entry1_user <= s_axis_tuser;
-    entry1_last <= s_axis_tlast;
+    entry1_data     <= s_axis_tdata[119:0];
+    entry1_user     <= s_axis_tuser;
+    entry1_last     <= s_axis_tlast;
+    entry1_admitted <= s_axis_tuser & port_idle;
   end
 
   wire         head_valid = (buffer_count != 2'd0);
   wire [119:0] head_data  = read_pointer ? entry1_data : entry0_data;
   wire         head_user  = read_pointer ? entry1_user : entry0_user;
   wire         head_last  = read_pointer ? entry1_last : entry0_last;
+  wire         head_admitted = read_pointer ? entry1_admitted : entry0_admitted;
+  wire         tail_user     = read_pointer ? entry0_user : entry1_user;
+  wire         tail_admitted = read_pointer ? entry0_admitted : entry1_admitted;
+  wire         admitted_waiting = (head_valid & head_user & head_admitted) |
+                                  ((buffer_count == 2'd2) & tail_user & tail_admitted);
 
   wire [1:0]   count_next = buffer_count + {1'b0, push} - {1'b0, pop};
 
@@ -113,19 +126,26 @@ module ipa_stream_in #(
   // tready stays low, so the next tile waits outside the block.
   wire         port_idle_next = push ? (s_axis_tlast | (port_idle & ~s_axis_tuser)) : port_idle;
 
+  // A tuser beat taken with a tile open at the port ends a short tile or the dropping of a long tile's
+  // excess beats. No later beat is taken until the framer has started its tile.
+  wire         held_start;
+  wire         held_next = (held_user & ~held_start) | (push & s_axis_tuser & ~port_idle);
+
   always @(posedge clk) begin
     if (rst) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       buffer_count  <= 2'd0;
       port_idle     <= 1'b1;
+      held_user     <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
       buffer_count  <= count_next;
       port_idle     <= port_idle_next;
-      s_axis_tready <= (count_next != 2'd2) & (enable | ~port_idle_next);
+      held_user     <= held_next;
+      s_axis_tready <= (count_next != 2'd2) & (enable | ~port_idle_next) & ~held_next;
     end
   end
 
@@ -139,7 +159,7 @@ module ipa_stream_in #(
   wire         frame_pad  = (frame_state == FRAME_PAD);
   wire         final_beat = (beat_count == 9'd362);
 
-  wire         tile_start = frame_idle & head_valid & head_user & enable;
+  wire         tile_start = frame_idle & head_valid & head_user & (head_admitted | enable);
   wire         stray_beat = frame_idle & head_valid & ~head_user;
   wire         tile_cut   = frame_tile & head_valid & head_user;
   wire         tile_beat  = frame_tile & head_valid & ~head_user;
@@ -154,6 +174,8 @@ module ipa_stream_in #(
   assign pop = stray_beat | ((tile_start | tile_beat) & gearbox_space);
 
   wire         start_taken = tile_start & gearbox_space;
+
+  assign held_start = start_taken & ~head_admitted;
   wire         beat_taken  = tile_beat & gearbox_space;
   wire         pad_taken   = frame_pad & gearbox_space;
   wire         frame_clk;
@@ -424,7 +446,7 @@ module ipa_stream_in #(
   end
 
   // Status and counter events
-  assign busy = ~frame_idle | beat_a_valid | gb_valid;
+  assign busy = ~frame_idle | admitted_waiting | beat_a_valid | gb_valid;
 
   always @(posedge clk) begin
     if (rst) begin
