@@ -97,7 +97,7 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 # Hold ECO: the routed timing in each mode, then delay cells on the endpoints under the margin
 # The router can stop on an untouched pin that has lost its access (DRT-1231). That pin's net is then
 # routed again as well, in a new attempt from the routed database.
-ECO_MARGIN ?= 2
+ECO_MARGIN ?= 6
 ECO_SWAPS ?= 1
 export ECO_MARGIN ECO_SWAPS
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
@@ -129,112 +129,6 @@ eco-apply:
 	patch -d $(ECO_ROOT)/$(ECO) -p1 --batch --forward --no-backup-if-mismatch < eco/$(ECO).patch
 	mkdir -p $(ECO_ROOT)/$(ECO).build/flow
 	ln -s ../$(ECO).build $(ECO_ROOT)/$(ECO)/build
-
-# Release 1.1: TILE_END_MAX
-# The patched RTL is synthesized in the copy, whose build folder is a link to build/eco/NAME.build, so that
-# its stages survive a new export. The layout stages run here on the signed-off database of $(BUILD): the
-# script adds the change and routes it, then the hold ECO and final stages of the flow follow with a 6 ps
-# hold margin. The views, the sign-off run and the own checks then run in the copy.
-TEM = $(ECO_ROOT)/tile_end_max
-TEM_FLOW = $(ECO_ROOT)/tile_end_max.build/flow
-TEM_MARGIN ?= 6
-TEM_LIBS = $(wildcard $(TEM_FLOW)/lib/*.lib) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-TEM_INPUTS_route = $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final_ss.spef $(TEM_FLOW)/synth.v eco/cones.py \
-  eco/tile_end_max.tcl eco/tile_end_max_access.txt flow/common.tcl flow/timing.tcl constraints/func.sdc
-TEM_INPUTS_eco = $(TEM_FLOW)/route.odb flow/common.tcl flow/timing.tcl flow/eco_timing.tcl flow/eco.tcl \
-  constraints/func.sdc constraints/shift.sdc
-TEM_INPUTS_final = $(TEM_FLOW)/eco.odb flow/common.tcl flow/timing.tcl flow/final.tcl constraints/func.sdc
-TEM_KEEP = $(addprefix -o build/flow/,final.odb final.def final.v final.sdc final_ss.spef final_ff.spef)
-
-define tem_stage
-	@start=$$(date +%s); \
-	/usr/bin/time -f %M -o $(TEM_FLOW)/$(2).memory $(1) > $(TEM_FLOW)/$(2).log 2>&1 || { tail -n 30 $(TEM_FLOW)/$(2).log >&2; echo "error: $(2) failed, see $(TEM_FLOW)/$(2).log" >&2; exit 1; }; \
-	echo "tile_end_max $(2): $$(( $$(date +%s) - start )) s, peak memory $$(( $$(tail -n 1 $(TEM_FLOW)/$(2).memory) / 1024 )) MB" | tee $(TEM_FLOW)/$(2).time
-endef
-
-$(TEM_FLOW)/%.sum: FORCE
-	@mkdir -p $(TEM_FLOW)
-	@sha256sum $(TEM_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(TEM_FLOW)/eco.sum: $(TEM_FLOW)/route.odb
-$(TEM_FLOW)/final.sum: $(TEM_FLOW)/eco.odb
-
-.PHONY: tile-end-max tile-end-max-synth tile-end-max-views tile-end-max-signoff
-tile-end-max-synth: $(BUILD)/final.odb
-	$(MAKE) --no-print-directory eco-apply ECO=tile_end_max
-	$(MAKE) --no-print-directory -C $(TEM) synth
-
-# The DRT-1231 retries work as in the hold ECO stage, with the pins listed in route_access.txt. The list is
-# kept from one run of the stage to the next, so a run after a small change of the script starts with the
-# nets that the last one had to route again; a new build folder starts it from eco/tile_end_max_access.txt,
-# the pins that earlier builds of the change had to route again.
-$(TEM_FLOW)/route.odb: $(TEM_FLOW)/route.sum
-	python3 eco/cones.py $(BUILD)/synth.v $(TEM_FLOW)/synth.v --liberty $(TEM_LIBS) \
-	  --scope u_core_counters. u_ahb_regs. --out $(TEM_FLOW)/edits.txt
-	mkdir -p $(TEM_FLOW)/../start
-	cp $(BUILD)/final.odb $(TEM_FLOW)/../start/final.odb
-	test -f $(TEM_FLOW)/route_access.txt || grep -v '^#' eco/tile_end_max_access.txt > $(TEM_FLOW)/route_access.txt
-	@for attempt in 1 2 3 4; do \
-	  start=$$(date +%s); \
-	  if env BUILD=$(TEM_FLOW) THREADS=$(ROUTE_THREADS) START_DB=$(BUILD)/final.odb START_SPEF=$(BUILD)/final_ss.spef \
-	      EDITS=$(TEM_FLOW)/edits.txt /usr/bin/time -f %M -o $(TEM_FLOW)/route.memory \
-	      $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) eco/tile_end_max.tcl > $(TEM_FLOW)/route_$$attempt.log 2>&1; then \
-	    cp $(TEM_FLOW)/route_$$attempt.log $(TEM_FLOW)/route.log; \
-	    echo "tile_end_max route: attempt $$attempt routed in $$(( $$(date +%s) - start )) s, peak memory $$(( $$(tail -n 1 $(TEM_FLOW)/route.memory) / 1024 )) MB" | tee $(TEM_FLOW)/route.time; \
-	    exit 0; \
-	  fi; \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(TEM_FLOW)/route_$$attempt.log); \
-	  if [ -z "$$pins" ]; then tail -n 30 $(TEM_FLOW)/route_$$attempt.log >&2; echo "error: tile_end_max route failed, see $(TEM_FLOW)/route_$$attempt.log" >&2; exit 1; fi; \
-	  echo "tile_end_max route: attempt $$attempt stopped on a pin without access: $$pins"; \
-	  echo "$$pins" >> $(TEM_FLOW)/route_access.txt; \
-	done; echo "error: tile_end_max route did not route in 4 attempts" >&2; exit 1
-
-$(TEM_FLOW)/eco.odb: $(TEM_FLOW)/eco.sum
-	$(call tem_stage,env BUILD=$(TEM_FLOW) ECO_MODE=func ECO_MARGIN=$(TEM_MARGIN) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_func)
-	$(call tem_stage,env BUILD=$(TEM_FLOW) ECO_MODE=shift ECO_MARGIN=$(TEM_MARGIN) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_shift)
-	@rm -f $(TEM_FLOW)/eco_access.txt
-	@for attempt in 1 2 3 4; do \
-	  if env BUILD=$(TEM_FLOW) THREADS=$(ROUTE_THREADS) ECO_MARGIN=$(TEM_MARGIN) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl \
-	      > $(TEM_FLOW)/eco_$$attempt.log 2>&1; then \
-	    cp $(TEM_FLOW)/eco_$$attempt.log $(TEM_FLOW)/eco.log; echo "tile_end_max eco: attempt $$attempt routed"; exit 0; \
-	  fi; \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(TEM_FLOW)/eco_$$attempt.log); \
-	  if [ -z "$$pins" ]; then tail -n 30 $(TEM_FLOW)/eco_$$attempt.log >&2; echo "error: tile_end_max eco failed, see $(TEM_FLOW)/eco_$$attempt.log" >&2; exit 1; fi; \
-	  echo "tile_end_max eco: attempt $$attempt stopped on a pin without access: $$pins"; \
-	  echo "$$pins" >> $(TEM_FLOW)/eco_access.txt; \
-	done; echo "error: tile_end_max eco did not route in 4 attempts" >&2; exit 1
-
-$(TEM_FLOW)/final.odb: $(TEM_FLOW)/final.sum
-	$(call tem_stage,env BUILD=$(TEM_FLOW) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)
-
-tile-end-max: tile-end-max-synth
-	$(MAKE) --no-print-directory $(TEM_FLOW)/final.odb
-
-# Committed picture of the change on the die (runs/15_tile_end_max.png; runs/14_tile_end_max.png was made
-# by the same rule at commit 2cb2be0)
-runs/15_tile_end_max.png: $(TEM_FLOW)/final.def $(TEM_FLOW)/tile_end_max_cells.txt eco/picture.py
-	klayout -zz -r eco/picture.py -rd placed=$< -rd lefs="$(KIT_LEFS)" -rd cells=$(TEM_FLOW)/tile_end_max_cells.txt -rd out=$@
-
-# The copy's own rules make the stream, the picture and the views; its database counts as made.
-tile-end-max-views: tile-end-max
-	$(MAKE) --no-print-directory -C $(TEM) $(TEM_KEEP) gds picture views
-
-# Sign-off of the change in the copy, whose design.json names the patched RTL and bench. The lock has no
-# copy beside the export, so it is compared here. With --record the copy's figures join runs/signoff.csv.
-tile-end-max-signoff: tile-end-max-views
-	@status=0; \
-	signoff run signoff/carambola_ipa_tile_end_max.toml --only lock --out build/signoff-tile-end-max-lock || status=1; \
-	(cd $(TEM) && signoff run signoff/carambola_ipa_tile_end_max.toml $(SIGNOFF_FLAGS) --out build/signoff-full) || status=1; \
-	case " $(SIGNOFF_FLAGS) " in *" --record "*) \
-	  { grep -v '^carambola_ipa-tile_end_max,' runs/signoff.csv; grep '^carambola_ipa-tile_end_max,' $(TEM)/runs/signoff.csv; } \
-	    > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv ;; \
-	esac; \
-	$(MAKE) --no-print-directory -C $(TEM) own-checks SCAN_DB=build/flow/final.odb SHARES_DB=build/flow/final.odb \
-	  CLOCK_DB=build/flow/final.odb FLOORPLAN_DB=build/flow/final.odb RESET_NETLIST=build/flow/final.v \
-	  RESET_MODELS=build/checks/scan/physical.v || status=1; \
-	$(MAKE) --no-print-directory -C $(TEM) integration-figures || status=1; \
-	exit $$status
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/final.tcl,final)
@@ -351,7 +245,6 @@ signoff: final views
 	  CLOCK_DB=$(BUILD)/final.odb FLOORPLAN_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/final.v \
 	  RESET_MODELS=build/checks/scan/physical.v || status=1; \
 	$(MAKE) --no-print-directory integration-figures || status=1; \
-	$(MAKE) --no-print-directory tile-end-max-signoff || status=1; \
 	exit $$status
 
 # Pin groups and the scan_en settling time of the final layout, quoted in the integration notes

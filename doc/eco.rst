@@ -2,11 +2,11 @@
 Engineering changes
 ===================
 
-The signed-off layout of ``carambola_ipa`` is rebuilt by make from the frozen
-RTL (commit 7aa52a2) and the flow scripts. Changes to the routed database come
-in two kinds. The hold ECO is a stage of the flow and runs on every rebuild.
-Any later change, functional or metal-only, is kept apart from the flow, so
-that the frozen checkout still rebuilds the signed-off database unchanged.
+The layout of ``carambola_ipa`` is rebuilt by make from the RTL and the flow
+scripts. Changes to the routed database come in two kinds. The hold ECO is a
+stage of the flow and runs on every rebuild. A later change, functional or
+metal-only, is kept apart from the flow, so that the checkout of the release
+it starts from still rebuilds that release's database unchanged.
 
 Hold ECO stage
 ==============
@@ -14,7 +14,7 @@ Hold ECO stage
 Detailed routing moves clock arrivals and port wires by up to 20 ps from the
 global-route estimate, so ``make eco`` times the routed database in both modes
 (``flow/eco_timing.tcl``) and mends every hold endpoint under ``ECO_MARGIN``
-(2 ps) in ``flow/eco.tcl``. The driver of the endpoint's net first takes its
+(6 ps) in ``flow/eco.tcl``. The driver of the endpoint's net first takes its
 RVT twin, which has the same footprint and pins, so no wire changes. An
 endpoint that the swap does not lift to the margin gets ``HB4xp67`` delay
 cells on its own pin instead:
@@ -125,7 +125,12 @@ block's own.
 TILE_END_MAX
 ============
 
-Release 1.1 is the first change made this way. ``make tile-end-max`` exports
+Release 1.1 was made this way, on the layout of release 1.0. Its RTL now
+stands in ``rtl/``, so the block's own flow builds it, and
+``eco/tile_end_max.patch``, ``eco/tile_end_max.tcl``, ``eco/cones.py``,
+``eco/picture.py`` and ``signoff/carambola_ipa_tile_end_max.toml`` are kept
+as its record outside the build. They run from a checkout of commit da21597,
+whose Makefile has the targets named below. There, ``make tile-end-max`` exports
 the checkout with ``eco/tile_end_max.patch`` applied to
 ``build/eco/tile_end_max``, synthesizes the patched RTL there with the frozen
 synthesis script, and then builds the layout in three stages, each of which

@@ -2,9 +2,8 @@
 Changes after sign-off
 ======================
 
-This folder holds the changes made to the signed-off block after its RTL and
-flow scripts were frozen. The first is ``tile_end_max`` (release 1.1), which
-adds the register TILE_END_MAX. A change named NAME consists of:
+This folder holds the changes made to a signed-off block after its RTL and
+flow scripts were frozen. A change named NAME consists of:
 
 =====================================  ==========================================
 File                                   Contents
@@ -22,6 +21,12 @@ missing or leaves a reject. ``rtl/`` and ``flow/`` are never patched in
 place, so make keeps rebuilding the signed-off database from them. The steps
 of the script and the sign-off configuration are described in Engineering
 changes, Later changes.
+
+``tile_end_max`` (release 1.1) added the register TILE_END_MAX to the layout
+of release 1.0. Its RTL now stands in ``rtl/`` and is laid out by the block's
+own flow, so its patch no longer applies to this checkout. Its files stay here
+as the record of that release and run from a checkout of commit da21597,
+whose ``make signoff`` builds and signs off release 1.1.
 
 ``cones.py`` serves every functional change. It compares the synthesized
 netlists of the frozen and the patched RTL and writes the edit list that the

@@ -148,130 +148,138 @@ proc net_loads {net} {
   return $loads
 }
 
-set gate_flops [dict create]
-set arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock] || [get_property $cell is_clock_gate]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  lappend arrivals $arrival
-  set gate [clock_gate_of $inst]
-  if {$gate ne ""} {
-    dict lappend gate_flops $gate $arrival
-  }
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-set gate_reach 40.0
-set strays {}
-dict for {gate flop_arrivals} $gate_flops {
-  set gate_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-  if {[tcl::mathfunc::min {*}$flop_arrivals] < $mean_arrival - 15.0 || [tcl::mathfunc::max {*}$flop_arrivals] > $mean_arrival + 15.0} {
-    set subtree [expr {$gate_mean - [gate_clock_arrival $gate]}]
-    lappend strays [list $gate [expr {$mean_arrival - $subtree}] [expr {$gate_mean - $mean_arrival}]]
-  }
-}
-puts [format "CTS: flops at %.1f ps on the mean, %d of %d clock gates more than 15 ps off" $mean_arrival \
-  [llength $strays] [dict size $gate_flops]]
-
-set gate_candidates {}
-foreach net [tree_nets $clock_net] {
-  set loads [net_loads $net]
-  if {[llength $loads]} {
-    lappend gate_candidates [list [$net getName] $loads]
-  }
-}
-
-# Each round moves every gate still off to its next candidate at once, then times them together.
-set gate_moves [dict create]
-foreach stray $strays {
-  lassign $stray gate target offset
-  lassign [$gate getLocation] x y
-  set nearby {}
-  foreach candidate $gate_candidates {
-    lassign $candidate name loads
-    lassign [tap_estimate $loads [list $x $y]] distance estimate
-    if {$distance <= $gate_reach} {
-      lappend nearby [list $name $estimate]
-    }
-  }
-  dict set gate_moves [$gate getName] [dict create gate $gate target $target offset $offset \
-    original [[$gate findITerm CLK] getNet] nearby $nearby correction 0.0 best_error 1e9 best_net "" done 0]
-}
-for {set round 0} {$round < 6} {incr round} {
-  set trials {}
-  dict for {name move} $gate_moves {
-    if {[dict get $move done] || ![llength [dict get $move nearby]]} {
+# The gates of one pass are timed together in each round, but each keeps the net of its best round, so the
+# final set of moves is never timed as a whole, and gates that share a new net can end 25 ps or more off.
+# Each pass therefore starts again from the arrivals that the last one left, up to three passes.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set gate_flops [dict create]
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [get_property $cell is_clock_gate]} {
       continue
     }
-    set ranked {}
-    foreach item [dict get $move nearby] {
-      lassign $item net_name estimate
-      lappend ranked [list [expr {abs($estimate + [dict get $move correction] - [dict get $move target])}] $net_name $estimate]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set gate [clock_gate_of $inst]
+    if {$gate ne ""} {
+      dict lappend gate_flops $gate $arrival
     }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] predicted net_name estimate
-    dict set gate_moves $name nearby [lsearch -all -inline -not -index 0 [dict get $move nearby] $net_name]
-    set clock_pin [[dict get $move gate] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet $net_name]
-    lappend trials [list $name $net_name $estimate]
   }
-  if {![llength $trials]} {
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set gate_reach 40.0
+  set strays {}
+  dict for {gate flop_arrivals} $gate_flops {
+    set gate_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    if {[tcl::mathfunc::min {*}$flop_arrivals] < $mean_arrival - 15.0 || [tcl::mathfunc::max {*}$flop_arrivals] > $mean_arrival + 15.0} {
+      set subtree [expr {$gate_mean - [gate_clock_arrival $gate]}]
+      lappend strays [list $gate [expr {$mean_arrival - $subtree}] [expr {$gate_mean - $mean_arrival}]]
+    }
+  }
+  puts [format "CTS: flops at %.1f ps on the mean, %d of %d clock gates more than 15 ps off" $mean_arrival \
+    [llength $strays] [dict size $gate_flops]]
+  if {![llength $strays]} {
     break
   }
-  estimate_parasitics -placement
-  foreach trial $trials {
-    lassign $trial name net_name estimate
-    set move [dict get $gate_moves $name]
-    set arrival [gate_clock_arrival [dict get $move gate]]
-    set error [expr {$arrival - [dict get $move target]}]
-    dict set gate_moves $name correction [expr {$arrival - $estimate}]
-    if {abs($error) < abs([dict get $move best_error])} {
-      dict set gate_moves $name best_error $error
-      dict set gate_moves $name best_net $net_name
-    }
-    if {abs($error) < 5.0} {
-      dict set gate_moves $name done 1
-    }
-  }
-}
 
-# Each gate then goes to its best net, or back to its own where no candidate did at least 3 ps better.
-dict for {name move} $gate_moves {
-  set clock_pin [[dict get $move gate] findITerm CLK]
-  set best_net [dict get $move best_net]
-  $clock_pin disconnect
-  if {$best_net ne "" && abs([dict get $move best_error]) < abs([dict get $move offset]) - 3.0} {
-    $clock_pin connect [$block findNet $best_net]
-    puts [format "CTS: %s %+.1f ps off, moved to %s, now %+.1f ps" $name [dict get $move offset] $best_net \
-      [dict get $move best_error]]
-  } else {
-    $clock_pin connect [dict get $move original]
-    puts [format "CTS: %s %+.1f ps off, stays on %s" $name [dict get $move offset] [[dict get $move original] getName]]
-  }
-}
-# Tree buffers left without a load
-set removed 0
-set pruned 1
-while {$pruned} {
-  set pruned 0
+  set gate_candidates {}
   foreach net [tree_nets $clock_net] {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [$net getBTerms] eq ""} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-      incr removed
-      set pruned 1
+    set loads [net_loads $net]
+    if {[llength $loads]} {
+      lappend gate_candidates [list [$net getName] $loads]
+    }
+  }
+
+  # Each round moves every gate still off to its next candidate at once, then times them together.
+  set gate_moves [dict create]
+  foreach stray $strays {
+    lassign $stray gate target offset
+    lassign [$gate getLocation] x y
+    set nearby {}
+    foreach candidate $gate_candidates {
+      lassign $candidate name loads
+      lassign [tap_estimate $loads [list $x $y]] distance estimate
+      if {$distance <= $gate_reach} {
+        lappend nearby [list $name $estimate]
+      }
+    }
+    dict set gate_moves [$gate getName] [dict create gate $gate target $target offset $offset \
+      original [[$gate findITerm CLK] getNet] nearby $nearby correction 0.0 best_error 1e9 best_net "" done 0]
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set trials {}
+    dict for {name move} $gate_moves {
+      if {[dict get $move done] || ![llength [dict get $move nearby]]} {
+        continue
+      }
+      set ranked {}
+      foreach item [dict get $move nearby] {
+        lassign $item net_name estimate
+        lappend ranked [list [expr {abs($estimate + [dict get $move correction] - [dict get $move target])}] $net_name $estimate]
+      }
+      lassign [lindex [lsort -real -index 0 $ranked] 0] predicted net_name estimate
+      dict set gate_moves $name nearby [lsearch -all -inline -not -index 0 [dict get $move nearby] $net_name]
+      set clock_pin [[dict get $move gate] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [$block findNet $net_name]
+      lappend trials [list $name $net_name $estimate]
+    }
+    if {![llength $trials]} {
       break
     }
+    estimate_parasitics -placement
+    foreach trial $trials {
+      lassign $trial name net_name estimate
+      set move [dict get $gate_moves $name]
+      set arrival [gate_clock_arrival [dict get $move gate]]
+      set error [expr {$arrival - [dict get $move target]}]
+      dict set gate_moves $name correction [expr {$arrival - $estimate}]
+      if {abs($error) < abs([dict get $move best_error])} {
+        dict set gate_moves $name best_error $error
+        dict set gate_moves $name best_net $net_name
+      }
+      if {abs($error) < 5.0} {
+        dict set gate_moves $name done 1
+      }
+    }
   }
+
+  # Each gate then goes to its best net, or back to its own where no candidate did at least 3 ps better.
+  dict for {name move} $gate_moves {
+    set clock_pin [[dict get $move gate] findITerm CLK]
+    set best_net [dict get $move best_net]
+    $clock_pin disconnect
+    if {$best_net ne "" && abs([dict get $move best_error]) < abs([dict get $move offset]) - 3.0} {
+      $clock_pin connect [$block findNet $best_net]
+      puts [format "CTS: %s %+.1f ps off, moved to %s, now %+.1f ps" $name [dict get $move offset] $best_net \
+        [dict get $move best_error]]
+    } else {
+      $clock_pin connect [dict get $move original]
+      puts [format "CTS: %s %+.1f ps off, stays on %s" $name [dict get $move offset] [[dict get $move original] getName]]
+    }
+  }
+  # Tree buffers left without a load
+  set removed 0
+  set pruned 1
+  while {$pruned} {
+    set pruned 0
+    foreach net [tree_nets $clock_net] {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [$net getBTerms] eq ""} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+        set pruned 1
+        break
+      }
+    }
+  }
+  puts "CTS: $removed tree buffers without a load removed"
+  estimate_parasitics -placement
+  report_clock_figures "CTS balanced, pass $pass"
 }
-puts "CTS: $removed tree buffers without a load removed"
-estimate_parasitics -placement
-report_clock_figures "CTS balanced"
 
 set macro_lead 40.0
 set tap_buffer BUFx6f_ASAP7_75t_L

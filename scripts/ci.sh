@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
 # Checks run on every landing; the last line counts them.
-# The steps run in three lanes side by side, since none reads what another writes: the frozen design's
-# function (sign-off bench, coverage and mutants) with the 4,100-tile frame_carry run, release 1.1's
-# function in its patched copy with the counter carry benches, and the placement checks, about 10 minutes
-# each. Each lane prints its steps in order once all have ended.
-# CI_THREADS (6) goes to each sign-off lane; the placement takes the flow's own pinned count.
+# The steps run in three lanes side by side, since none reads what another writes: the function (sign-off
+# lock, bench, coverage and mutants) after the model's tests, the FRAME_ERRORS carry benches with the
+# 4,100-tile frame_carry run, and the placement checks.
+# CI_THREADS (6) goes to the sign-off lanes; the placement takes the flow's own pinned count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 python=${PYTHON:-python3}
@@ -40,29 +39,18 @@ floorplan_fault() {
   grep -c '^FAIL' build/flow/bad_check.log
 }
 
-# Release 1.1 in its patched copy: model tests, bench, coverage and mutants on the patched RTL
-tile_end_max_function() {
-  make --no-print-directory eco-apply ECO=tile_end_max > build/eco_apply.log 2>&1 || { tail -n 5 build/eco_apply.log; return 1; }
-  (cd build/eco/tile_end_max &&
-    "$python" -m pytest -q -p no:cacheprovider tests/test_model.py &&
-    signoff run signoff/carambola_ipa_tile_end_max.toml -j "$threads" --only design,bench,coverage,mutants \
-      --out build/signoff-ci)
-}
-
 threads=${CI_THREADS:-6}
-steps="model function tile_end_max_lock tile_end_max_function frame_carry counter_carry counter_carry_fault
-  place floorplan floorplan_fault shares reset scan early"
+steps="model function frame_carry counter_carry counter_carry_fault place floorplan floorplan_fault shares reset
+  scan early"
 
-lane_frozen() {
+lane_function() {
   step model "$python" -m pytest -q -p no:cacheprovider tests/test_model.py
   step function signoff run signoff/carambola_ipa.toml -j "$threads" --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci
-  step frame_carry tb/run_bench.sh frame_carry
 }
 
-lane_tile_end_max() {
-  step tile_end_max_lock signoff run signoff/carambola_ipa_tile_end_max.toml --only lock --out build/signoff-ci-tile-end-max
-  step tile_end_max_function tile_end_max_function
+lane_carry() {
+  step frame_carry tb/run_bench.sh frame_carry
   step counter_carry make check-counter-carry
   step counter_carry_fault make check-counter-carry-fault
 }
@@ -77,7 +65,7 @@ lane_layout() {
   step early signoff run signoff/carambola_ipa.toml -j "$threads" --early build/flow/place.odb --out build/signoff-early
 }
 
-lanes="frozen tile_end_max layout"
+lanes="function carry layout"
 for lane in $lanes; do
   "lane_$lane" > "$results/$lane.log" 2>&1 &
 done
