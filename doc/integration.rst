@@ -318,11 +318,28 @@ Enable sequence
    disabled.
 #. Write CTRL = 0x1. Once the core sees it, STATUS.ENABLED reads 1.
 #. Send tiles, each starting with a beat that has ``s_axis_tuser`` set.
-#. To stop, write CTRL = 0x0. The tile in flight completes, and the block is
-   idle when STATUS reads BUSY = 0 and ENABLED = 0.
+#. To stop, write CTRL = 0x0. The tile in flight completes, and so does a
+   tile whose ``tuser`` beat the block has already taken with no tile open at
+   the port (Carambola-IPA ports and registers, Tile input). The block is idle
+   once two STATUS reads, at least four ``hclk`` cycles apart, both show
+   BUSY = 0 and ENABLED = 0.
 
 ``s_axis_tready`` stays low while the block is disabled between tiles, so a
 source may offer the first tile before step 3 and it simply waits.
+
+A single read is not an idle test. Because ``s_axis_tready`` follows the
+core's ENABLE one ``clk`` cycle late, a ``tuser`` beat can still transfer in
+the first cycle with ENABLE at 0. The core's BUSY flop rises one ``clk`` edge
+after that transfer, and both levels can read 0 for up to two ``clk`` cycles
+(one ``hclk`` cycle) while the tile is inside. A read samples both levels at
+one ``hclk`` edge, through two synchronizer stages ahead of the ``hrdata``
+flop, so two reads whose samples are two ``hclk`` cycles apart cannot both
+fall in that window, and four cycles leave a margin.
+
+A ``tuser`` beat that ended a short tile, or the dropping of a long tile's
+excess beats, may still wait inside for ENABLE while the block reads idle
+(Carambola-IPA ports and registers, Requests that meet). It starts its tile
+when CTRL = 0x1 is written again, and a core reset drops it.
 
 Scan
 ====
@@ -508,45 +525,6 @@ any of them and reaches the block only at its edge pins. Only the Pad layer
 Views
 =====
 
-
-The register files have only a typical Liberty view, which sign-off derates by
-10%. These figures rest on it and are estimates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - Figure
-     - Part that rests on the register file model
-   * - Power, 90.6 mW a block on the workload at TT
-     - 75.2 mW of it is in the ten register files (their Liberty power and
-       the 2 mW added to each)
-   * - Static IR drop, 1.89% and 1.65%, and the parent's share
-     - the drop gathers at the register files and follows their power
-   * - Setup and hold inside the block on paths to or from a register file
-     - read data, setup and hold of the typical view derated by 10%
-
-The port arcs of the Liberty views start or end at flops, and the ``scan_en``
-window is set by scan flops, so neither rests on the model.
-
-Rerunning the figures
-=====================
-
-``make integration-figures``, which ``make signoff`` runs, reads them off the
-final layout into ``build/checks/integration/``. By hand, from the repository
-root, on any routed database and its SS SPEF::
-
-   PINS_DB=build/flow/final.odb openroad -no_init -exit -threads 4 scripts/pin_groups.tcl
-   SETTLE_DB=build/flow/final.odb SETTLE_SPEF=build/flow/final_ss.spef \
-     openroad -no_init -exit -threads 4 scripts/scan_en_settle.tcl
-
-The second reads ``constraints/shift.sdc`` unless ``SETTLE_SDC`` names another
-file, and writes every sink to ``build/checks/scan_en/sinks.rpt`` unless
-``SETTLE_REPORT`` names another. Each ends with a FAIL line and exit status 1
-when its database or SPEF is missing, when ``scan_en`` or the supply pins are
-not found, when a pin is off the die edge, or when the SPEF does not cover the
-``scan_en`` tree.
-=======
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the
 final database and reads them back.
 
@@ -603,4 +581,42 @@ commands or gives a warning as it is read on the final netlist.
 when the read-back fails on all three.
 
 Estimates
-==
+=========
+
+The register files have only a typical Liberty view, which sign-off derates by
+10%. These figures rest on it and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Part that rests on the register file model
+   * - Power, 90.6 mW a block on the workload at TT
+     - 75.2 mW of it is in the ten register files (their Liberty power and
+       the 2 mW added to each)
+   * - Static IR drop, 1.89% and 1.65%, and the parent's share
+     - the drop gathers at the register files and follows their power
+   * - Setup and hold inside the block on paths to or from a register file
+     - read data, setup and hold of the typical view derated by 10%
+
+The port arcs of the Liberty views start or end at flops, and the ``scan_en``
+window is set by scan flops, so neither rests on the model.
+
+Rerunning the figures
+=====================
+
+``make integration-figures``, which ``make signoff`` runs, reads them off the
+final layout into ``build/checks/integration/``. By hand, from the repository
+root, on any routed database and its SS SPEF::
+
+   PINS_DB=build/flow/final.odb openroad -no_init -exit -threads 4 scripts/pin_groups.tcl
+   SETTLE_DB=build/flow/final.odb SETTLE_SPEF=build/flow/final_ss.spef \
+     openroad -no_init -exit -threads 4 scripts/scan_en_settle.tcl
+
+The second reads ``constraints/shift.sdc`` unless ``SETTLE_SDC`` names another
+file, and writes every sink to ``build/checks/scan_en/sinks.rpt`` unless
+``SETTLE_REPORT`` names another. Each ends with a FAIL line and exit status 1
+when its database or SPEF is missing, when ``scan_en`` or the supply pins are
+not found, when a pin is off the die edge, or when the SPEF does not cover the
+``scan_en`` tree.

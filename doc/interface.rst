@@ -214,19 +214,29 @@ ignored. There is no ``tkeep``, ``tstrb``, ``tid`` or ``tdest``, and a beat
 always carries 12 samples. Tiles are framed by ``s_axis_tuser`` and
 ``s_axis_tlast`` as the specification gives in Tile input.
 
+A tile is open at the port from the transfer of a ``tuser`` beat to the
+transfer of the next beat with ``tlast``, so the excess beats of a long tile
+still find it open. A ``tuser`` beat that transfers while a tile is open is
+held until the block starts the tile that it opens.
+
 ``s_axis_tready`` is low
 
 * during a core reset and in the first cycle after it, so a beat offered in
   that cycle waits and is never lost,
-* between tiles while the core sees ENABLE at 0,
-* while a short tile is padded after a ``tuser`` beat has ended it,
-* while the gearbox is full, which happens when the issue point is held by the
-  stop, by a set that is not yet released, or by output back pressure.
+* while no tile is open at the port and the core sees ENABLE at 0,
+* from the cycle after a held ``tuser`` beat transfers until the block starts
+  its tile,
+* while the two-entry input buffer is full. It fills when the gearbox has no
+  room, because the issue point takes fewer samples a cycle than the input can
+  deliver or is held by the stop, by a set that is not yet released or by
+  output back pressure. It also fills with the beats that follow a short tile
+  ended by ``tlast`` while that tile is padded.
 
-Between tiles with ENABLE at 1, ``s_axis_tready`` is high, and a beat without
-``tuser`` is taken and dropped. The source may raise ``s_axis_tvalid`` at any
-time, and the block may raise ``s_axis_tready`` whether or not a beat is
-offered.
+While no tile is open at the port and the core sees ENABLE at 1,
+``s_axis_tready`` is high unless one of the cases above holds, and a beat
+without ``tuser`` is taken and dropped. The source may raise ``s_axis_tvalid``
+at any time, and the block may raise ``s_axis_tready`` whether or not a beat
+is offered.
 
 Candidate output
 ================
@@ -304,8 +314,8 @@ Register map
      - TILES_IN
      - RO
      - 0
-     - tiles started, counted when beat 1 of a tile is taken into the tile
-       (after the padding for a ``tuser`` beat that ends a short tile)
+     - tiles started, counted at any time from the transfer of beat 1 to the
+       tile's first record
    * - 0x0C
      - RECORDS_OUT
      - RO
@@ -315,13 +325,15 @@ Register map
      - FRAME_ERRORS
      - RO
      - 0
-     - faulty tiles, one count per tile
+     - faulty tiles, one count per tile, counted after the beat that makes the
+       tile faulty has transferred and before the tile's 64x64 record leaves
    * - 0x14
      - INPUT_STALLS
      - RO
      - 0
      - ``clk`` cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low,
-       outside a core reset
+       outside a core reset. Cycles within four ``clk`` cycles of either edge
+       of ``rst_n`` may or may not count.
    * - 0x18
      - OUTPUT_STALLS
      - RO
@@ -338,29 +350,40 @@ Register map
      - RO
      - 0
      - bits 15:0 the largest tile end of a measured tile, saturating at
-       0xFFFF, bits 31:16 read 0 (release 1.1 only)
+       0xFFFF, bits 31:16 read 0 (from release 1.1)
 
 A write to CTRL sets ENABLE from bit 0 in every case. Writing 1 to CLEAR clears
 all six counters and TILE_END_MAX once, and CLEAR always reads 0. A clear that must leave the
 block running therefore writes 0x3. The core sees a new ENABLE within four
-``clk`` cycles after the write, and samples it only between tiles.
+``clk`` cycles after the write's data phase ends, and while no tile is open at
+the port ``s_axis_tready`` follows it one cycle later.
 
 STATUS has no reset value, because each bit is a live level from the core
-domain brought over by a two-flop synchronizer. CORE_RESET is 1 while the core
-domain is in reset. BUSY is 1 from the moment beat 1 of a tile is taken until
+domain brought over by a two-flop synchronizer. A read returns each level as it
+stood one to three ``hclk`` cycles before its address phase. CORE_RESET is 1
+while the core domain is in reset. BUSY is 1 from the moment the block takes a
+tile's ``tuser`` beat, or for a held one from the moment the tile starts, until
 the last record of that tile has been transferred, and while any record waits
-in the block. ENABLED is ENABLE as the core's synchronizer gives it. It follows
-CTRL whether or not the core is in reset. The three bits cross separately, so
-for a few cycles a read can show them out of step with each other.
+in the block. A held ``tuser`` beat that waits for ENABLE does not set BUSY,
+and a core reset drops it. ENABLED is ENABLE as the core's synchronizer gives
+it. It follows CTRL whether or not the core is in reset. The three bits cross
+separately, so for a few cycles a read can show them out of step with each
+other.
 
 The six counters are 32 bits wide, count in the core domain and wrap from
 0xFFFFFFFF to 0. A core reset and a CLEAR set them, and TILE_END_MAX, to 0.
 The ``hclk`` side keeps a shadow of all seven and refreshes it continuously
-through the snapshot handshake, and a read returns the shadow. All seven
-shadows come from the same ``clk`` cycle, and a shadow is never more than 16 ``hclk`` cycles old when it is
+through the snapshot handshake, and a read returns the shadow. All seven are
+loaded into the core's holding register in the same ``clk`` cycle, but the
+counts in one snapshot can differ by one cycle in the events they include,
+because RECORDS_OUT and OUTPUT_STALLS take a port event one cycle sooner than
+INPUT_STALLS does. Except during a reset and the 32 ``hclk`` cycles after it, a
+shadow is never more than 16 ``hclk`` cycles old at the address phase of the
 read. A read whose address phase comes at least 32 ``hclk`` cycles after a
 CLEAR write, or after the end of a core reset, returns counts made after that
-point.
+point. If a core reset begins within those 32 cycles after a CLEAR write, reads
+return the last snapshot completed before the reset, which may be from before
+the clear.
 
 Tile end register
 =================
@@ -431,8 +454,8 @@ logic behind it is in reset.
        of a new tile are ready
      - unchanged
    * - Data in flight
-     - the tile in flight, a held ``tuser`` beat and all queued records are
-       dropped, the tile number restarts at 0
+     - the tile in flight, every beat waiting inside and all queued records
+       are dropped, the tile number restarts at 0
      - the tile in flight completes with all its records
    * - AHB-Lite slave
      - serves transfers
@@ -502,17 +525,21 @@ as follows.
        handshake after the reset is skipped, so the first copy comes from a
        holding register loaded after the reset.
    * - ENABLE cleared while a tile is in flight
-     - The tile completes with all 85 records. No further tile starts.
-   * - ENABLE set while a ``tuser`` beat is offered between tiles
+     - The tile completes with all 85 records, and so does a tile whose
+       ``tuser`` beat transferred while no tile was open at the port, even if
+       that beat still waits behind the previous tile. No further tile starts.
+   * - ENABLE set while a ``tuser`` beat is offered and no tile is open at the
+       port
      - The beat waits with ``s_axis_tready`` low until the core sees ENABLE,
        then starts a tile.
    * - A ``tuser`` beat ends a short tile
-     - No later beat is taken until the short tile has been padded. The
-       ``tuser`` beat may transfer at once and wait inside, or wait at the port,
-       and either way becomes beat 1 of the next tile. If the core sees ENABLE
-       at 0 when the padding ends, the beat waits until ENABLE is 1.
+     - The beat is held and becomes beat 1 of the next tile. It may transfer at
+       once or wait at the port, and no later beat is taken until the next tile
+       has started. The block starts that tile once the short tile has been
+       padded, and only while the core sees ENABLE at 1.
    * - A ``tuser`` beat while excess beats of a long tile are dropped
-     - It ends the dropping and is beat 1 of the next tile.
+     - It ends the dropping, is held and becomes beat 1 of the next tile, which
+       the block starts as soon as the core sees ENABLE at 1.
    * - A frame error is found while records of the same or an earlier tile wait
        in the record queue
      - Queued records never change. The error bit follows the error position

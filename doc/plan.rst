@@ -98,6 +98,11 @@ on no other beat.
 Each tile started since the end of the last core reset gets a tile number,
 counting from 0 and wrapping after 255. Every record carries it.
 
+ENABLE decides whether a tile starts. A tile is open at the port from its
+``tuser`` beat to the next beat with ``tlast``. While no tile is open,
+``s_axis_tready`` follows ENABLE, and a ``tuser`` beat taken then starts its
+tile whatever ENABLE does afterwards. A tile that has started completes.
+
 Frame errors
 ------------
 
@@ -107,13 +112,18 @@ records and is counted once in FRAME_ERRORS. There are two kinds.
 A short tile has ``tlast`` on beat n < 363, or is ended by a beat with
 ``tuser`` that arrives as beat n+1 <= 363. Such a tile has n beats, and every
 sample from index 12n on is zero. The beat with ``tuser`` is not part of the
-short tile. It is held at the input, and no later beat is accepted, while the
-short tile is padded to its full size. It then becomes beat 1 of the next tile.
+short tile. It is held at the input, and no later beat is accepted, until the
+short tile has been padded to its full size and the next tile has started with
+it as beat 1.
 
 A long tile is one whose beat 363 arrives without ``tlast``. The tile uses
 beats 1 to 363 as they are. The beats after it are dropped up to and including
-the next beat with ``tlast``, unless a beat with ``tuser`` comes first, which
-starts the next tile as usual.
+the next beat with ``tlast``, unless a beat with ``tuser`` comes first. That
+beat is held in the same way, with no padding to wait for.
+
+A held ``tuser`` beat starts its tile only while the core sees ENABLE at 1.
+The ``tuser`` beat that follows a short tile ended by ``tlast`` is not held,
+because no tile is open at the port when it arrives.
 
 Beats without ``tuser`` that arrive between tiles (after a tile has ended and
 before the next ``tuser`` beat) are dropped. They make no tile faulty. After a
@@ -526,8 +536,8 @@ Throughput
 ----------
 
 The sustained rate at 4 lanes must be one tile in 4,800 / 4 = 1,200 cycles on
-the workload (600 at 8 lanes). The issue point is the bottleneck, at one step a
-cycle.
+the workload (600 at 8 lanes), and the workload meets it. The issue point is the
+bottleneck, at one step a cycle.
 
 ===================================================  =======  =======
 Cycles of the issue point per tile                   4 lanes  8 lanes
@@ -540,17 +550,24 @@ Target                                               1,200    600
 ===================================================  =======  =======
 
 The margin pays for segments that put two or three words into one bank, and
-for urgent drain reads that push updates back. The bench measures both the rate
-and, for the busiest tiles, the update and drain reads of each bank in each
-block row.
+for urgent drain reads that push updates back. A tile takes the table's total
+without stalls plus its BANK_STALLS, and the stalls depend on content. At
+4 lanes camera-like tiles (a smooth texture, a slope, up to three step edges,
+mild noise) take no stall. At 8 lanes they take 69 to 83 stall cycles a tile
+against the margin of 72, so camera-like content with more multi-word segments
+than the workload can exceed 600. The bench measures both the rate and, for the
+busiest tiles, the update and drain reads of each bank in each block row.
 
 Tile-end latency
 ----------------
 
 All records of a tile must have left within 192 cycles of the handshake of its
-last input beat, with ``cand_ready`` held high. The path runs from the last beat
-through the bank ports and the merge memory ports to the output. The table is
-built from the cycles each port needs after the last beat.
+last input beat, with ``cand_ready`` held high from the tile's first beat to its
+64x64 record. For a long tile the last input beat is beat 363. A short tile is
+padded inside the block after its last beat, so the bound does not apply to it.
+The path runs from the last beat through the bank ports and the merge memory
+ports to the output. The table is built from the cycles each port needs after
+the last beat.
 
 .. list-table::
    :header-rows: 1
@@ -643,10 +660,8 @@ reset alone returns the registers to their reset values, which clears ENABLE.
 The core finishes the tile in flight, records included, and then accepts no new
 tile. The core counters keep counting.
 
-The core samples ENABLE only between tiles. With ENABLE at 0 and no tile in
-flight, ``s_axis_tready`` is low. With ENABLE at 1 and no tile in flight,
-``s_axis_tready`` is high and beats without ``tuser`` are dropped. A tile in
-flight always completes, whatever ENABLE does.
+ENABLE decides only whether a tile starts, by the rules of Framing and Frame
+errors.
 
 ======================  =============  ===============================================
 Crossing                Direction      Method
@@ -855,7 +870,7 @@ Hold is repaired with a 15 ps margin after the clock tree and a 10 ps margin on
 the global routes. Detailed routing still moves a clock arrival or a long port
 wire by up to 20 ps against the global-route estimate, so the flow extracts the
 routed database and times both modes at both corners. A hold endpoint under
-2 ps is mended in place where it can be: the cell that drives it takes its RVT
+6 ps is mended in place where it can be: the cell that drives it takes its RVT
 twin, which has the same footprint and pins, so no wire changes. Where that is
 not enough, delay cells (``HB4xp67``) go on the endpoint's pin, legalized with
 every other cell locked, and only their nets and the signal nets of the cells
