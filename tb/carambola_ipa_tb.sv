@@ -896,6 +896,85 @@ module carambola_ipa_tb;
       fail($sformatf("only %0d of %0d records arrived within %0d cycles", record_pointer, record_limit, timeout));
   endtask
 
+  // Tiles behind a cleared ENABLE
+  localparam integer STATUS_LAG = 8;
+  localparam integer CLOSED_CYCLES = 100;
+
+  // Every call of a task gets its own copy of the task's non-blocking assignments in Verilator, and each copy costs
+  // time in every cycle of every run, so the checks below reach the bus through the one call of ahb_run here.
+  event agent_start;
+  reg agent_done = 1'b0;
+  reg agent_write = 1'b0;
+  reg [11:0] agent_address = 12'd0;
+  reg [31:0] agent_data = 32'd0;
+  reg [31:0] agent_value = 32'd0;
+
+  always begin : register_agent
+    @(agent_start);
+    @(posedge hclk);
+    pipe_set(0, agent_write, agent_address, 3'd2, NONSEQ, agent_data, OKAY);
+    ahb_run(1);
+    agent_value = pipe_rdata[0];
+    agent_done = 1'b1;
+  end
+
+  task automatic agent_access(input bit write, input [11:0] address, input [31:0] data, output [31:0] value);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    agent_done = 1'b0;
+    -> agent_start;
+    wait (agent_done);
+    value = agent_value;
+  endtask
+
+  task automatic write_enable(input bit enable);
+    reg [31:0] value;
+    agent_access(1'b1, CTRL, {31'd0, enable}, value);
+  endtask
+
+  task automatic wait_record_count(input integer records, input string what);
+    integer start;
+    start = cycle;
+    while (record_pointer < records && cycle - start < 4000) @(posedge clk);
+    if (record_pointer < records)
+      fail($sformatf("only %0d of %0d records arrived within 4000 cycles after %s", record_pointer, records, what));
+  endtask
+
+  // Reads STATUS until `records` records have left. A read that starts STATUS_LAG core cycles after `from`, which
+  // covers the core's busy flop and the synchronizer on hclk, and ends before the last of them must show BUSY.
+  task automatic check_busy_until(input integer from, input integer records, input string what);
+    reg [31:0] value;
+    integer start;
+    integer read_start;
+    start = cycle;
+    while (record_pointer < records && cycle - start < 4000) begin
+      read_start = cycle;
+      agent_access(1'b0, STATUS, 32'd0, value);
+      if (read_start >= from + STATUS_LAG && record_pointer < records && value[1] !== 1'b1) begin
+        fail($sformatf("STATUS reads %h %0d cycles after %s, with %0d of its records still to come", value,
+                       read_start - from, what, records - record_pointer));
+        break;
+      end
+    end
+    wait_record_count(records, what);
+  endtask
+
+  // Beat `beat` is offered with ENABLE at 0 and must wait at the port, with `tiles` tiles started
+  task automatic expect_port_closed(input integer beat, input integer tiles, input string what);
+    reg [31:0] value;
+    if (src_next != beat) fail($sformatf("beat %0d is next at the port %s, expected beat %0d", src_next, what, beat));
+    repeat (CLOSED_CYCLES) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b with ENABLE at 0 and beat %0d offered %s", s_axis_tready, beat, what));
+        break;
+      end
+    end
+    agent_access(1'b0, TILES_IN, 32'd0, value);
+    if (value !== 32'(tiles)) fail($sformatf("TILES_IN reads %0d %s, expected %0d", value, what, tiles));
+  endtask
+
   // Resets and enable
   task automatic start_up;
     wait_hclk(12);
@@ -1458,6 +1537,7 @@ module carambola_ipa_tb;
     check_counters(0, 1'b1, 1'b0);
     if (tiles_seen != 2 || records_seen != 2 * RECORDS_PER_TILE) fail("the bench's own counts after CLEAR are wrong");
     check_tile_end_register();
+    check_stop_at_tile_start();
   endtask
 
   // Output holds from the handshake of a given beat
@@ -1728,6 +1808,77 @@ module carambola_ipa_tb;
     check_counters(1, 1'b1, 1'b0);
   endtask
 
+  // CTRL = 0x0 at a tile boundary, with the source valid throughout and cand_ready high. The write starts a number
+  // of hclk cycles after beat 363 - STOP_LEAD of one tile, so that its data phase ends around the handshake of the
+  // next tile's tuser beat: early enough for the beat to wait at the first point, then 1 cycle before and 1 and 3
+  // cycles after it. A tuser beat that transferred must start its tile, which completes with BUSY set, and one that
+  // did not must wait at the port. The tile left waiting is the first tile of the next boundary.
+  localparam integer STOP_POINTS = 4;
+  localparam integer STOP_LEAD = 8;
+  localparam integer STOP_WAIT [0:STOP_POINTS-1] = '{7, 10, 11, 12};
+
+  task automatic check_stop_at_tile_start;
+    reg [31:0] value;
+    integer point;
+    integer tile;
+    integer write_end;
+    integer taken_cycle;
+    integer started;
+    integer waited;
+    assert_core_reset();
+    wait_clk(20);
+    release_core_reset();
+    load_case("workload");
+    record_limit = record_total;
+    tile = 1;
+    started = 0;
+    waited = 0;
+    fork
+      send_beats(0, beat_total);
+      for (point = 0; point < STOP_POINTS; point = point + 1) begin
+        wait (src_next > tile_last[tile - 1] - STOP_LEAD);
+        wait_hclk(STOP_WAIT[point]);
+        write_enable(1'b0);
+        write_end = cycle;
+
+        // The core sees ENABLE at 0 within four cycles, and the port then takes no tuser beat
+        wait (src_next > tile_last[tile - 1]);
+        while (cycle < write_end + 8) @(posedge clk);
+        taken_cycle = beat_handshake_cycle[tile_first[tile]];
+        if (taken_cycle >= 0) begin
+          $display("CTRL = 0x0 ends at cycle %0d, the tuser beat of tile %0d transferred at %0d", write_end, tile,
+                   taken_cycle);
+          record_limit = (tile + 1) * RECORDS_PER_TILE;
+          check_busy_until(taken_cycle, record_limit, $sformatf("the tuser beat of tile %0d", tile));
+          expect_port_closed(tile_last[tile] + 1, tile + 1, $sformatf("after tile %0d", tile));
+          started = started + 1;
+          tile = tile + 2;
+        end else begin
+          $display("CTRL = 0x0 ends at cycle %0d, the last beat of tile %0d transferred at %0d, tile %0d waits",
+                   write_end, tile - 1, beat_handshake_cycle[tile_last[tile - 1]], tile);
+          record_limit = tile * RECORDS_PER_TILE;
+          wait_records(4000);
+          expect_port_closed(tile_first[tile], tile, $sformatf("after tile %0d", tile - 1));
+          agent_access(1'b0, STATUS, 32'd0, value);
+          if (value[1] !== 1'b0) fail($sformatf("STATUS reads %h with tile %0d waiting at the port", value, tile));
+          waited = waited + 1;
+          tile = tile + 1;
+        end
+
+        // The last point leaves the source idle
+        if (point == STOP_POINTS - 1) src_abort = 1'b1;
+        else record_limit = record_total;
+        write_enable(1'b1);
+      end
+    join
+    src_abort = 1'b0;
+    if (started == 0 || waited == 0)
+      fail($sformatf("%0d tiles started and %0d waited behind CTRL = 0x0, so the sweep misses the boundary", started,
+                     waited));
+    wait_clk(200);
+    check_counters(0, 1'b1, 1'b0);
+  endtask
+
   // Late final updates in bank 7 at the end of every block row, first with cand_ready high, then again from a
   // core reset with the output held across each tile boundary. The hold keeps the drain of the last block row
   // of one tile busy until the first block row of the next one is nearly issued, so its urgent reads slow the
@@ -1789,6 +1940,90 @@ module carambola_ipa_tb;
     if (value !== 32'd0) fail($sformatf("BANK_STALLS reads %0d on drains that can wait for free read cycles", value));
   endtask
 
+  // A short tile of n beats ends in input row 12n div 66. Every later row is zeros that the framer makes only once
+  // the tuser beat behind the tile has been taken, and the gearbox issues one step a cycle. Rows up to 63 must be
+  // issued before the last zero beat fits into the gearbox, so no beat behind the held tuser beat may transfer sooner.
+  function automatic integer padding_cycles(input integer beats);
+    return (63 - 12 * beats / 66) * 64 / LANES;
+  endfunction
+
+  task automatic check_padding_hold(input integer short);
+    integer held;
+    integer gap;
+    integer least;
+    held = tile_first[short + 1];
+    least = padding_cycles(tile_last[short] - tile_first[short] + 1);
+    gap = beat_handshake_cycle[held + 1] - beat_handshake_cycle[held];
+    $display("beat 2 of tile %0d taken %0d cycles after its tuser beat, which ended short tile %0d", short + 1, gap,
+             short);
+    if (gap < least)
+      fail($sformatf("beat 2 of tile %0d transferred %0d cycles after its held tuser beat, and short tile %0d takes %0d to pad",
+                     short + 1, gap, short, least));
+  endtask
+
+  // CTRL = 0x0 written `delay` cycles after the tuser beat behind short tile `short`, which ended by tlast and is
+  // still padded. The tile of that beat completes with BUSY set, and no later beat is taken.
+  task automatic check_stop_behind_short_tile(input integer short, input integer delay);
+    integer tile;
+    integer taken_cycle;
+    string what;
+    tile = short + 1;
+    what = $sformatf("the tuser beat of tile %0d behind short tile %0d", tile, short);
+    wait (src_next > tile_first[tile]);
+    taken_cycle = beat_handshake_cycle[tile_first[tile]];
+    while (cycle < taken_cycle + delay) @(posedge clk);
+    if (record_pointer >= tile * RECORDS_PER_TILE)
+      fail($sformatf("every record of short tile %0d left within %0d cycles of %s", short, delay, what));
+    write_enable(1'b0);
+    $display("CTRL = 0x0 %0d cycles after %s", delay, what);
+    check_busy_until(taken_cycle, (tile + 1) * RECORDS_PER_TILE, what);
+    expect_port_closed(tile_last[tile] + 1, tile + 1, $sformatf("after tile %0d", tile));
+  endtask
+
+  // CTRL = 0x0 once beat `trigger` has been taken, before the framer can start the tile of the tuser beat that
+  // comes behind tile `tile` while the port still has that tile open. Tile `tile` completes, and the tuser beat
+  // waits inside or at the port, with no beat behind it, until ENABLE is set again.
+  task automatic check_held_tuser_waits(input integer tile, input integer trigger);
+    integer held;
+    string what;
+    held = tile_first[tile + 1];
+    what = $sformatf("the tuser beat of tile %0d", tile + 1);
+    wait (src_next > trigger);
+    write_enable(1'b0);
+    wait_record_count((tile + 1) * RECORDS_PER_TILE, $sformatf("CTRL = 0x0 in tile %0d", tile));
+    if (src_next > held + 1)
+      fail($sformatf("beat %0d of tile %0d transferred behind its held tuser beat with ENABLE at 0", src_next - held,
+                     tile + 1));
+    $display("tile %0d complete with ENABLE at 0, %s %s", tile, what, src_next > held ? "held inside" : "at the port");
+    expect_port_closed(src_next, tile + 1, {"behind ", what});
+  endtask
+
+  // The case streamed, then again from a core reset with ENABLE cleared behind short tiles 0 and 7 and while
+  // short tile 2 is padded
+  task automatic test_frame_errors;
+    run_case("frame_errors");
+    check_padding_hold(2);
+
+    assert_core_reset();
+    wait_clk(20);
+    release_core_reset();
+    record_limit = record_total;
+    fork
+      send_beats(0, beat_total);
+      begin
+        check_stop_behind_short_tile(0, 600);
+        write_enable(1'b1);
+        check_held_tuser_waits(2, tile_last[2]);
+        write_enable(1'b1);
+        check_stop_behind_short_tile(7, 20);
+        write_enable(1'b1);
+      end
+    join
+    wait_records(4000);
+    wait_clk(200);
+    check_counters(faulty_total, 1'b1, 1'b0);
+  endtask
+
   // FRAME_ERRORS past the carry out of its low twelve bits, from single-beat tiles. Each is padded to a full tile
   // at one step a cycle, so the run takes about 1,060 cycles a tile.
   localparam integer CARRY_TILES = 4100;
@@ -1827,6 +2062,8 @@ module carambola_ipa_tb;
   localparam integer REVIEW_END_TILES = 3;
   localparam integer REVIEW_RAMP = 3;
   localparam integer REVIEW_EARLY = 7;
+  localparam integer REVIEW_LONG = 10;
+  localparam integer REVIEW_CUT = 12;
   localparam integer REVIEW_STOP_CYCLES = 1000;
 
   // The tiles end in order and far apart, so one waiting loop sees each last record in its own cycle
@@ -1915,6 +2152,12 @@ module carambola_ipa_tb;
         // Early tlast that the block takes while the first record of its tile is held
         hold_output(REVIEW_EARLY + 1, 0, tile_last[REVIEW_EARLY + 1] - tile_first[REVIEW_EARLY + 1] + 1, reached);
         if (!reached) fail("the early tlast of the second short tile was not taken while its first record was held");
+
+        // ENABLE cleared behind the second short tile, and in the long tile before the tuser beat that ends it
+        check_stop_behind_short_tile(REVIEW_EARLY + 1, 200);
+        write_enable(1'b1);
+        check_held_tuser_waits(REVIEW_LONG, tile_first[REVIEW_LONG] + 200);
+        write_enable(1'b1);
         wait (src_next >= beat_total);
         wait_records(4000);
       end
@@ -1922,6 +2165,7 @@ module carambola_ipa_tb;
     wait_clk(200);
     check_counters(faulty_total, 1'b1, 1'b0);
     if (tiles_seen != tile_total) fail($sformatf("%0d tiles started, the case has %0d", tiles_seen, tile_total));
+    check_padding_hold(REVIEW_CUT);
     report_tile_end();
   endtask
 
@@ -1949,7 +2193,7 @@ module carambola_ipa_tb;
         "core_reset": watchdog_cycles = 20000;
         "fabric_reset": watchdog_cycles = 20000;
         "registers": watchdog_cycles = 280000;
-        "frame_errors": watchdog_cycles = 20000;
+        "frame_errors": watchdog_cycles = 30000;
         "flat_after_busy": watchdog_cycles = 10000;
         "conflicts": watchdog_cycles = 20000;
         "noise": watchdog_cycles = 12000;
@@ -1966,7 +2210,7 @@ module carambola_ipa_tb;
         "core_reset": test_core_reset();
         "fabric_reset": test_fabric_reset();
         "registers": test_registers();
-        "frame_errors": run_case("frame_errors");
+        "frame_errors": test_frame_errors();
         "flat_after_busy": run_case("flat_after_busy");
         "conflicts": run_case("conflicts");
         "noise": test_noise();
