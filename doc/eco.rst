@@ -8,13 +8,22 @@ stage of the flow and runs on every rebuild. A later change, functional or
 metal-only, is kept apart from the flow, so that the checkout of the release
 it starts from still rebuilds that release's database unchanged.
 
-Hold ECO stage
-==============
+Setup and hold ECO stage
+========================
 
 Detailed routing moves clock arrivals and port wires by up to 20 ps from the
 global-route estimate, so ``make eco`` times the routed database in both modes
-(``flow/eco_timing.tcl``) and mends every hold endpoint under ``ECO_MARGIN``
-(6 ps) in ``flow/eco.tcl``. The driver of the endpoint's net first takes its
+(``flow/eco_timing.tcl``) and mends it in ``flow/eco.tcl``.
+
+Setup comes first. While the worst setup slack at SS is under 5 ps, the LVT or
+RVT cell with the longest arc on the worst path takes its SLVT twin, which has
+the same footprint and pins, so no wire changes. A swap is undone if the hold
+slack through the cell falls under ``ECO_MARGIN``, or further where it already
+was under it. The layout of release 1.2 needed two swaps (an ``OR4x1`` and an
+``AOI211x1`` on the merge drain to crossbar paths), which took setup from
+-5.7 to +5.2 ps.
+
+Every hold endpoint under ``ECO_MARGIN`` (6 ps) is then mended. The driver of the endpoint's net first takes its
 RVT twin, which has the same footprint and pins, so no wire changes. An
 endpoint that the swap does not lift to the margin gets ``HB4xp67`` delay
 cells on its own pin instead:

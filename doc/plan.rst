@@ -869,7 +869,9 @@ figures that rest on this model are estimates.
 Hold is repaired with a 15 ps margin after the clock tree and a 10 ps margin on
 the global routes. Detailed routing still moves a clock arrival or a long port
 wire by up to 20 ps against the global-route estimate, so the flow extracts the
-routed database and times both modes at both corners. A hold endpoint under
+routed database and times both modes at both corners. Where setup at SS is
+under 5 ps, cells on the worst paths take their SLVT twins, which have the same
+footprint, until it reaches 5 ps. A hold endpoint under
 6 ps is mended in place where it can be: the cell that drives it takes its RVT
 twin, which has the same footprint and pins, so no wire changes. Where that is
 not enough, delay cells (``HB4xp67``) go on the endpoint's pin, legalized with

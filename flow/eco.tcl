@@ -1,7 +1,8 @@
-# Hold ECO on the routed database
+# Setup and hold ECO on the routed database
 #
 # Detailed routing moves clock arrivals and port wires by up to 20 ps from the global-route estimate, so an
-# endpoint that global-route repair left with its margin can miss hold once routed. Each hold endpoint
+# endpoint that global-route repair left with its margin can miss setup or hold once routed. Setup at SS is
+# first lifted to 5 ps by SLVT twins on the worst paths (below). Each hold endpoint
 # under the ECO margin in either mode (eco_func.txt and eco_shift.txt, from eco_timing.tcl) is mended in
 # place where it can be: the cell that drives its net takes its RVT twin, which has the same footprint and
 # pins, so no wire changes. An endpoint that the swap does not lift to the margin gets delay cells on its
@@ -64,6 +65,71 @@ proc hold_slack {name corner} {
   set path_end [find_timing_paths -path_delay min -scenes $corner -to [get_pins $name]]
   return [expr {[llength $path_end] ? [get_property $path_end slack] : 1e9}]
 }
+
+# Setup swaps
+# Routing can leave a few endpoints short of setup at SS. On the worst path, the LVT or RVT cell with the
+# longest arc takes its SLVT twin, which has the same footprint and pins, so no wire changes, and timing is
+# updated before the next swap. A swap stands only if the hold slack through the cell stays at the margin at
+# both corners, or no worse where it was already under it.
+set setup_target 5.0
+set setup_swaps 0
+set tried {}
+proc through_hold {pin corner} {
+  set path_end [find_timing_paths -path_delay min -scenes $corner -through $pin]
+  return [expr {[llength $path_end] ? [get_property $path_end slack] : 1e9}]
+}
+while {[sta::worst_slack -max] < $setup_target && $setup_swaps < 200} {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -sort_by_slack] 0]
+  set best ""
+  set best_delay 0.0
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      set delay [expr {$arrival - $previous}]
+      if {[regexp {_ASAP7_75t_(L|R)$} $master] && [$inst getName] ni $tried && $delay > $best_delay} {
+        set best $pin
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    break
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $best]]
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin_name
+  set twin [[ord::get_db] findMaster $twin_name]
+  lappend tried [$inst getName]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set hold_before [dict create ss [through_hold $best ss] ff [through_hold $best ff]]
+  set setup_worst [sta::worst_slack -max]
+  $inst swapMaster $twin
+  set kept 1
+  foreach corner {ss ff} {
+    set slack [through_hold $best $corner]
+    if {$slack < $margin && $slack < [dict get $hold_before $corner]} {
+      set kept 0
+    }
+  }
+  if {$kept} {
+    incr setup_swaps
+    puts [format "ECO: setup %.1f ps, %s %s to %s (%.1f ps arc), setup WNS %.1f ps" $setup_worst [$inst getName] \
+      $master $twin_name $best_delay [sta::worst_slack -max]]
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "ECO: swap of [$inst getName] to $twin_name undone, it takes hold through the cell under $margin ps"
+  }
+}
+puts [format "ECO: %d setup swaps, setup WNS %.1f ps (target %.1f ps)" $setup_swaps [sta::worst_slack -max] $setup_target]
+report_corners "ECO after setup swaps"
+set setup_before [sta::worst_slack -max]
 
 # Flavour swaps
 # The driver's RVT twin is slower by about a quarter. The swap stands if both corners reach the margin and
