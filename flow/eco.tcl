@@ -66,6 +66,35 @@ proc hold_slack {name corner} {
   return [expr {[llength $path_end] ? [get_property $path_end slack] : 1e9}]
 }
 
+# Clock leaves
+# Sign-off holds clock pins to 60 ps at TT, which the leaves read at about 0.97 of their SS slew. A tree
+# buffer whose loads see more than 55 ps at SS is moved to the centre of its loads, and its input and output
+# nets are routed again below. Timing repair can leave a leaf buffer far from its flops (40 um from the 19
+# flops of one bank's S3 gate, 63.0 ps at SS), where the wire sets the slew and an SLVT twin gains about 1 ps.
+set slew_bound 55.0
+set far_buffers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_bound} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    error "eco: clock pin [get_full_name $pin] at $slew ps is driven by [$inst getName], which is no tree buffer"
+  }
+  if {![dict exists $far_buffers [$inst getName]] || $slew > [dict get $far_buffers [$inst getName]]} {
+    dict set far_buffers [$inst getName] $slew
+  }
+}
+dict for {name slew} $far_buffers {
+  puts [format "ECO: clock leaf of %s at %.1f ps at SS" $name $slew]
+}
+
 # Setup swaps
 # Routing can leave a few endpoints short of setup at SS. On the worst path, the LVT or RVT cell with the
 # longest arc takes its SLVT twin, which has the same footprint and pins, so no wire changes, and timing is
@@ -190,7 +219,7 @@ dict for {name slacks} $hold {
 }
 puts "ECO: [llength $plan] endpoints to mend"
 
-if {[llength $plan]} {
+if {[llength $plan] || [dict size $far_buffers]} {
   # Routing settings of the global route stage
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.5
@@ -205,6 +234,30 @@ if {[llength $plan]} {
   global_route -start_incremental
   set touched {}
   set new_insts {}
+
+  # Far leaf buffers to the centre of their loads
+  set moved {}
+  dict for {name slew} $far_buffers {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+      }
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x / $loads - [$box getDX] / 2}] [expr {$y / $loads - [$box getDY] / 2}]
+    lappend moved $name
+    lappend new_insts $name
+    lappend touched [$output getName] [[[$inst findITerm A] getNet] getName]
+    puts "ECO: $name moved to the centre of its $loads loads"
+  }
   set index 0
   foreach item $plan {
     lassign $item name cells
@@ -232,6 +285,9 @@ if {[llength $plan]} {
     if {$status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  foreach name $moved {
+    [$block findInst $name] setPlacementStatus PLACED
   }
   detailed_placement
   dict for {name status} $placed_status {
