@@ -94,26 +94,34 @@ $(BUILD)/groute.odb: $(BUILD)/groute.sum
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call run_stage,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl,route)
 
-# Hold ECO: the routed timing in each mode, then delay cells on the endpoints under the margin
+# Setup and hold ECO: the routed timing in each mode, then the mends of flow/eco.tcl, in two rounds
 # The router can stop on an untouched pin that has lost its access (DRT-1231). That pin's net is then
-# routed again as well, in a new attempt from the routed database.
+# routed again as well, in a new attempt from the same database. A clock buffer that the first round moves
+# shifts the arrival at its flops, so the second round times the mended database again and mends hold.
 ECO_MARGIN ?= 6
 ECO_SWAPS ?= 1
 export ECO_MARGIN ECO_SWAPS
-$(BUILD)/eco.odb: $(BUILD)/eco.sum
-	$(call run_stage,env ECO_MODE=func $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_func)
-	$(call run_stage,env ECO_MODE=shift $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,eco_shift)
+
+# eco_round START END NAME
+define eco_round
+	$(call run_stage,env ECO_MODE=func ECO_START=$(1) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,$(3)_func)
+	$(call run_stage,env ECO_MODE=shift ECO_START=$(1) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl,$(3)_shift)
 	@rm -f $(BUILD)/eco_access.txt
 	@for attempt in 1 2 3 4; do \
-	  if env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl \
-	      > $(BUILD)/eco_$$attempt.log 2>&1; then \
-	    cp $(BUILD)/eco_$$attempt.log $(BUILD)/eco.log; echo "eco: attempt $$attempt routed"; exit 0; \
+	  if env THREADS=$(ROUTE_THREADS) ECO_START=$(1) ECO_END=$(2) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) \
+	      flow/eco.tcl > $(BUILD)/$(3)_$$attempt.log 2>&1; then \
+	    cp $(BUILD)/$(3)_$$attempt.log $(BUILD)/$(3).log; echo "$(3): attempt $$attempt routed"; exit 0; \
 	  fi; \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/eco_$$attempt.log); \
-	  if [ -z "$$pins" ]; then tail -n 30 $(BUILD)/eco_$$attempt.log >&2; echo "error: eco failed, see $(BUILD)/eco_$$attempt.log" >&2; exit 1; fi; \
-	  echo "eco: attempt $$attempt stopped on a pin without access: $$pins"; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/$(3)_$$attempt.log); \
+	  if [ -z "$$pins" ]; then tail -n 30 $(BUILD)/$(3)_$$attempt.log >&2; echo "error: $(3) failed, see $(BUILD)/$(3)_$$attempt.log" >&2; exit 1; fi; \
+	  echo "$(3): attempt $$attempt stopped on a pin without access: $$pins"; \
 	  echo "$$pins" >> $(BUILD)/eco_access.txt; \
-	done; echo "error: eco did not route in 4 attempts" >&2; exit 1
+	done; echo "error: $(3) did not route in 4 attempts" >&2; exit 1
+endef
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(call eco_round,route,eco_first,eco)
+	$(call eco_round,eco_first,eco,eco_second)
 
 # Later changes
 # A change after sign-off is a patch in eco/, applied to an export of the committed checkout, so that

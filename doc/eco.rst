@@ -13,9 +13,21 @@ Setup and hold ECO stage
 
 Detailed routing moves clock arrivals and port wires by up to 20 ps from the
 global-route estimate, so ``make eco`` times the routed database in both modes
-(``flow/eco_timing.tcl``) and mends it in ``flow/eco.tcl``.
+(``flow/eco_timing.tcl``) and mends it in ``flow/eco.tcl``. It runs twice,
+the second time on the database that the first wrote, because a move in the
+clock tree changes the arrivals that the first round timed.
 
-Setup comes first. While the worst setup slack at SS is under 5 ps, the LVT or
+Clock leaves come first. Sign-off holds every clock pin to 60 ps at TT, which
+the leaves read at about 0.97 of their slew at SS. A tree buffer whose loads
+see more than 55 ps at SS is moved to the centre of its loads, and its input
+and output nets are routed again. Timing repair after the clock tree can
+leave a leaf buffer far from its flops, and then the wire sets the slew: on
+the layout of release 1.2, one buffer of bank 2's S3 gate stood 40 um from its
+19 flops (63.0 ps at SS, 61.1 ps at TT), where its SLVT twin gained only
+1.3 ps. The move made those flops earlier, and the second round mended the
+hold of the shift links that leave them.
+
+Setup comes next. While the worst setup slack at SS is under 5 ps, the LVT or
 RVT cell with the longest arc on the worst path takes its SLVT twin, which has
 the same footprint and pins, so no wire changes. A swap is undone if the hold
 slack through the cell falls under ``ECO_MARGIN``, or further where it already

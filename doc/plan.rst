@@ -869,7 +869,9 @@ figures that rest on this model are estimates.
 Hold is repaired with a 15 ps margin after the clock tree and a 10 ps margin on
 the global routes. Detailed routing still moves a clock arrival or a long port
 wire by up to 20 ps against the global-route estimate, so the flow extracts the
-routed database and times both modes at both corners. Where setup at SS is
+routed database and times both modes at both corners. A clock tree buffer
+whose loads see more than 55 ps at SS moves to the centre of its loads, and the
+stage then times the mended database a second time. Where setup at SS is
 under 5 ps, cells on the worst paths take their SLVT twins, which have the same
 footprint, until it reaches 5 ps. A hold endpoint under
 6 ps is mended in place where it can be: the cell that drives it takes its RVT

@@ -19,7 +19,7 @@ set delay_cell HB4xp67_ASAP7_75t_L
 set cell_delay [dict create ss 45.0 ff 25.0]
 set setup_cost 60.0
 
-read_db $build/route.odb
+read_db $build/$::env(ECO_START).odb
 design_settings {L R SL}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
@@ -380,4 +380,4 @@ if {[llength $plan] || [dict size $far_buffers]} {
     error "eco: $drc_count routing violations"
   }
 }
-write_db $build/eco.odb
+write_db $build/$::env(ECO_END).odb

@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] timing.tcl]
 
 set mode $::env(ECO_MODE)
 set margin $::env(ECO_MARGIN)
-read_db $build/route.odb
+read_db $build/$::env(ECO_START).odb
 design_settings {L R SL}
 
 # Parasitics
