@@ -383,3 +383,32 @@ layout of release 1.0.
      - The bench accepts either outcome for a tile that completes within five
        core cycles of the CLEAR write, as for the counters.
      - ``registers``
+
+The tile input repair of release 1.2 changes no unit or interface of the plan,
+only when the input port takes a beat and when a taken ``tuser`` beat starts
+its tile. It was reviewed from the requirements, Carambola-IPA ports and
+registers and the RTL of ``ipa_stream_in``, by working one-beat tiles in every
+position, ``tuser`` beats in a row, long tiles with and without ``tlast``,
+ENABLE changing in the cycle of a push or a start, a core reset in each state
+and back pressure at a tile boundary through the RTL, and by a random
+simulation of the unit against a model of its port at 4 and 8 lanes. The RTL
+showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The ports and registers document gave no ``s_axis_tready`` rule for a
+       ``tuser`` beat that ends a long tile's excess, said that BUSY rises when
+       beat 1 is taken, and said that no tile starts after ENABLE is cleared.
+       A one-beat tile taken behind two others starts after ENABLE falls.
+     - minor
+     - The document defines a tile open at the port and a held ``tuser`` beat,
+       and gives BUSY and the stop rule for both kinds of ``tuser`` beat.
+     - ``registers``, ``frame_errors``, ``review``

@@ -12,31 +12,25 @@ the south edge and the scan ports sit on the west edge. The ports and
 registers are specified in Carambola-IPA ports and registers, and the function
 in the Carambola-IPA specification.
 
-The figures below come from the layout of release 1.0 (commit c360751),
-recorded in the run record Fourth full pass and release 1.0, on which the
+The figures below come from the layout of release 1.2, recorded in the run
+record Release 1.2: tile input repair, full run of the flow, on which the
 sign-off command gave SIGNOFF PASS and every one of the project's own checks
-passed. The pin, supply pin and
-``scan_en`` figures are measured by ``scripts/pin_groups.tcl`` and
-``scripts/scan_en_settle.tcl`` on that layout's database and slow-corner SPEF.
-Both scripts take the database and SPEF from the environment, so the same
-figures can be read off a later layout (see Rerunning the figures).
+passed. The pin, supply pin and ``scan_en`` figures are measured by
+``scripts/pin_groups.tcl`` and ``scripts/scan_en_settle.tcl`` on that layout's
+database and slow-corner SPEF. Both scripts take the database and SPEF from the
+environment, so the same figures can be read off a later layout (see Rerunning
+the figures).
 
-Release 1.1
-===========
+Releases
+========
 
-Release 1.1 adds the register TILE_END_MAX (0x20) by a functional ECO on the
-layout of release 1.0. The ports, the pins, their order and the outline are
-those of release 1.0, which the sign-off command's frozen check holds, so an
-instance of either release fits the same place in the parent. The views of
-release 1.1 are built by ``make tile-end-max-views`` into
-``build/eco/tile_end_max/build/flow/views/``, and those of release 1.0 stay in
-``build/flow/views/``. The figures of this document are those of release 1.0
-unless a figure of release 1.1 is given beside them.
-Release 1.1 is signed off (run record Release 1.1: TILE_END_MAX signed off,
-and CI in lanes). Measured by ``make tile-end-max-signoff`` on its layout, its
-pin groups equal those of release 1.0 below, and ``scan_en`` must reach the
-port 2,259.3 ps before a ``clk`` edge (release 1.0: 2,258.9 ps) and hold until
-336.9 ps after it (335.2 ps), and 689.2 ps before an ``hclk`` edge (676.7 ps).
+Releases 1.0, 1.1 and 1.2 have the same ports, pins, pin order and outline, so
+an instance of any of them fits the same place in the parent. Release 1.1 adds
+the register TILE_END_MAX (0x20). Release 1.2 holds ``s_axis_tready`` low
+behind a ``tuser`` beat that ends a short tile until that tile has been padded,
+and completes a tile whose ``tuser`` beat was taken even if ENABLE falls before
+the tile starts (Carambola-IPA ports and registers, Tile input). A source that
+follows the AXI4-Stream handshake needs no change for it.
 
 The firmware of each instance can read TILE_END_MAX to see how much of the
 192-cycle slot the instance used since the last CLEAR, including the time its
@@ -68,7 +62,7 @@ Pins
 
 Every signal pin is a 0.024 x 0.5 um rectangle at the die edge, on the layer
 of its edge. The table is measured by ``scripts/pin_groups.tcl`` on the
-database of commit c360751. Positions are along the edge from the south-west
+database of release 1.2. Positions are along the edge from the south-west
 corner of the die in R0, x on the north and south edges and y on the east and
 west edges. The exact position of every pin is in the abstract LEF.
 
@@ -147,16 +141,16 @@ Clocks
      - 1.0 ns
      - 10 ns
      - 30 ps, 8 ps
-     - 323, 244, 200 ps
+     - 345, 259, 212 ps
    * - ``hclk``
      - 2.0 ns
      - 10 ns
      - 60 ps, 8 ps
-     - 184, 139, 115 ps
+     - 198, 150, 123 ps
 
 ``clk`` is the 1.0 GHz core clock and ``hclk`` the 500 MHz AHB clock. They are
 asynchronous, and the block needs no phase or frequency relation between them.
-The insertion delays are sign-off figures of commit c360751. The Liberty views
+The insertion delays are sign-off figures of release 1.2. The Liberty views
 carry them as clock tree paths, and the parent balances them against its own
 tree. In scan shift both clocks run at 100 MHz. No chain mixes the two, so their phase
 need not be controlled in shift either. Both clocks must run while their
@@ -165,7 +159,7 @@ resets are asserted, because every flop has a synchronous reset or none.
 Apart from ``rst_n``, which enters only its synchronizer, and ``scan_en``, every
 port is timed on one clock (Carambola-IPA ports and registers, Ports), so the
 parent sees no crossing at the boundary. Inside, the crossings are those of the
-sign-off configuration, and the sign-off run of commit c360751 found no other.
+sign-off configuration, and the sign-off run of release 1.2 found no other.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +184,7 @@ sign-off configuration, and the sign-off run of commit c360751 found no other.
    * - Counter snapshot into the shadows
      - ``clk`` to ``hclk``
      - held data, loaded on the synchronized acknowledge
-     - 192
+     - 208
 
 The handshakes are described in the Carambola-IPA specification, Resets,
 enable and crossings.
@@ -252,7 +246,7 @@ the handshake of its last input beat, as long as ``cand_ready`` is held high
 (Carambola-IPA specification, Tile-end latency). The slot for tile n can
 therefore start 192 cycles after the last beat of tile n was taken, plus the
 parent's own delay from the block to the core. The sign-off
-bench on commit c360751 measured 143 cycles on the workload and 167 in the
+bench on release 1.2 measured 143 cycles on the workload and 167 in the
 worst run, and every run with ``cand_ready`` high asserts the bound, on the RTL
 and on the final netlist.
 
@@ -345,8 +339,8 @@ Scan
 ====
 
 Full scan has 48 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 46 hold the 16,644 ``clk`` flops (354 or 355 each) and chain 47 the
-243 ``hclk`` flops, so no chain mixes clocks. Shift runs at 100 MHz on both
+Chains 0 to 46 hold the 16,709 ``clk`` flops (355 or 356 each) and chain 47 the
+259 ``hclk`` flops, so no chain mixes clocks. Shift runs at 100 MHz on both
 clocks. The stitched netlist in the hand-off gives the order of every chain,
 which follows the clock gates, so a chain may start and end anywhere in the
 core.
@@ -363,18 +357,18 @@ Both modes hold ``scan_en`` constant, so neither sign-off nor the Liberty views
 time it (the views give only its pin capacitance). Its window comes from
 ``scripts/scan_en_settle.tcl``, which reads the shift constraints without that
 constant and times every path from the port on the routed database and its SS
-SPEF. On commit c360751 it reports::
+SPEF. On release 1.2 it reports::
 
-   scan_en tree: 292 buffers, at most 26 in series, 17206 sinks, SS, final_ss.spef
-   SINKS scan_flop_SE         16887  arrival max 2452.4 ps  transition max 270.0 ps
-   SINKS clock_gate_SE          253  arrival max  365.9 ps  transition max 234.0 ps
-   SINKS gate_input              66  arrival max  513.1 ps  transition max 135.8 ps
-   SINKS register_file_enable    20  arrival max  325.0 ps  transition max  77.0 ps
-   SINKS scan_out_port           48  arrival max  605.4 ps  transition max  39.6 ps
-   SETTLE clk  scan_en must reach the port 2258.9 ps before a clk edge at the pin and hold until 335.2 ps after it
-   SETTLE hclk scan_en must reach the port 676.7 ps before a hclk edge at the pin and hold until -35.3 ps after it
+   scan_en tree: 278 buffers, at most 24 in series, 17290 sinks, SS, final_ss.spef
+   SINKS scan_flop_SE         16968  arrival max 2352.7 ps  transition max 258.3 ps
+   SINKS clock_gate_SE          256  arrival max  734.5 ps  transition max 180.5 ps
+   SINKS gate_input              66  arrival max  731.1 ps  transition max 183.3 ps
+   SINKS register_file_enable    20  arrival max  824.5 ps  transition max  70.7 ps
+   SINKS scan_out_port           48  arrival max  516.1 ps  transition max  39.7 ps
+   SETTLE clk  scan_en must reach the port 2140.0 ps before a clk edge at the pin and hold until 344.0 ps after it
+   SETTLE hclk scan_en must reach the port 577.9 ps before a hclk edge at the pin and hold until 19.2 ps after it
    BUDGET constraints/shift.sdc: scan_en at the port 4000.0 ps after the clock at
-     u_record_queue.count[4]$_SDFFE_PP0P_/CLK, 4352.3 ps after the clk pin edge, period 10000.0 ps
+     u_sync_control.stage1[1]$_DFF_P_/CLK, 4380.9 ps after the clk pin edge, period 10000.0 ps
 
 The sink names are cut here, and every pin is listed in the script's report.
 Arrivals count from the port, and the window from the clock edge at the block's
@@ -388,28 +382,27 @@ clock pin.
      - ``scan_en`` at the port no later than
      - ``scan_en`` at the port no earlier than
    * - ``clk``
-     - 2.26 ns before the capture edge
+     - 2.14 ns before the capture edge
      - 0.34 ns after the previous edge
    * - ``hclk``
-     - 0.68 ns before the capture edge
-     - 0.04 ns before the previous edge
+     - 0.58 ns before the capture edge
+     - 0.02 ns after the previous edge
 
 The repair buffers of ``scan_en`` form long chains across the core, so the last
-scan flop sees a change 2.45 ns after the port. The clock gates and register
-file enables follow within 0.37 ns. The shift constraints assume the
+scan flop sees a change 2.35 ns after the port. The clock gates and register
+file enables follow within 0.83 ns. The shift constraints assume the
 shift-mode port budget of Carambola-IPA ports and registers, Ports, which puts
 ``scan_en`` at the port at most 4.0 ns after the clock reaches the port
-registers (4.35 ns after the ``clk`` pin edge at SS). With that input delay
-``scan_en`` has settled everywhere by about 6.8 ns, and the worst setup slack in
-the 10 ns period is 3.39 ns. The earliest change must wait until 335 ps after
-the ``clk`` pin edge, 12 ps after the mean clock arrival at the port registers
-(323 ps), where those constraints allow the other ports to change.
+registers (4.38 ns after the ``clk`` pin edge at SS). With that input delay
+``scan_en`` has settled everywhere by about 6.7 ns, and the worst setup slack in
+the 10 ns period is 3.48 ns. The earliest change must wait until 344 ps after
+the ``clk`` pin edge.
 
 In a test with capture at the shift rate, ``scan_en`` can therefore change at
-the port anywhere from 0.34 ns after the last ``clk`` shift edge to 7.74 ns
-after it, and at least 0.68 ns before the next ``hclk`` edge. It cannot
+the port anywhere from 0.34 ns after the last ``clk`` shift edge to 7.86 ns
+after it, and at least 0.58 ns before the next ``hclk`` edge. It cannot
 change within one 1.0 ns ``clk`` period, so an at-speed test must lower it at
-least 2.26 ns before the launch edge. The parent's own timing has to hold this
+least 2.14 ns before the launch edge. The parent's own timing has to hold this
 window, for example with a maximum and a minimum delay from its ``scan_en``
 source to the block's pin.
 
@@ -417,7 +410,7 @@ Power
 =====
 
 VDD and VSS are pins on the block's M9 and M8 straps. ``scripts/pin_groups.tcl``
-gives their shapes on commit c360751 (edges in um from the block's origin in
+gives their shapes on release 1.2 (edges in um from the block's origin in
 R0, k counting from 0).
 
 .. list-table::
@@ -478,7 +471,7 @@ Static IR drop
 
 The specification allows a static drop of 3% on each rail, and since the drops
 of the two levels add, that 3% is shared between the block and the parent. The
-sign-off run of commit c360751 measured the block's own share, from its M9 pins
+sign-off run of release 1.2 measured the block's own share, from its M9 pins
 to the cells, with every M9 shape taken as an ideal source along its full
 length. The supply is 0.70 V (TT) and the power is that of the workload, with
 2 mW added to each register file.
@@ -493,17 +486,17 @@ length. The supply is 0.70 V (TT) and the power is that of the workload, with
      - Left for the parent, supply to M9 pins
    * - VDD
      - 3% (21.0 mV)
-     - 1.89% (13.2 mV), at register file ``g_bank[3]``
-     - 1.11% (7.8 mV)
+     - 1.88% (13.2 mV), at register file ``g_bank[3]``
+     - 1.12% (7.8 mV)
    * - VSS
      - 3% (21.0 mV)
      - 1.65% (11.5 mV), at the same register file
      - 1.35% (9.5 mV)
 
 So the parent's drop from its supplies to each M9 pin shape must stay within
-1.11% on VDD and 1.35% on VSS, along the whole length of every shape, since the
+1.12% on VDD and 1.35% on VSS, along the whole length of every shape, since the
 block's figure assumes each shape is at one voltage. The parent's analysis
-must draw each instance's 90.6 mW through its M9 shapes, with the same 2 mW a
+must draw each instance's 90.7 mW through its M9 shapes, with the same 2 mW a
 register file (181 mW for both instances). The block's share rests on the
 typical-only register file model, so the split is an estimate and moves when
 the block's drop does.
@@ -512,8 +505,8 @@ Routing over the block
 ======================
 
 The block routes signals and clocks on M2 to M7 and puts no signal wire on M1,
-M8 or M9. The sign-off run of commit c360751 counted 0 nets above M7 and most
-of the wire on M2 to M4, with 2,244 um on M7, where the grid straps take about
+M8 or M9. The sign-off run of release 1.2 counted 0 nets above M7 and most
+of the wire on M2 to M4, with 2,633 um on M7, where the grid straps take about
 a fifth of the tracks. The supply grid uses M1, M2 and M5 to M9, and meets the
 register files' own M4 stripes.
 
@@ -592,10 +585,10 @@ The register files have only a typical Liberty view, which sign-off derates by
 
    * - Figure
      - Part that rests on the register file model
-   * - Power, 90.6 mW a block on the workload at TT
+   * - Power, 90.7 mW a block on the workload at TT
      - 75.2 mW of it is in the ten register files (their Liberty power and
        the 2 mW added to each)
-   * - Static IR drop, 1.89% and 1.65%, and the parent's share
+   * - Static IR drop, 1.88% and 1.65%, and the parent's share
      - the drop gathers at the register files and follows their power
    * - Setup and hold inside the block on paths to or from a register file
      - read data, setup and hold of the typical view derated by 10%

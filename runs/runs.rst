@@ -183,3 +183,21 @@ includes a macro path is an estimate too.
      - 0
      - 0
      - 15,115 (final)
+   * - `Release 1.2, first attempt: one balance pass <16_release_1_2.rst>`_
+     - 9c9adf7
+     - global route; detailed route stopped (clk spread 60.7 ps after the clock tree)
+     - -3.5 (global route)
+     - -4.6
+     - +6.2 (global route FF)
+     - 0
+     - not run
+     - 15,136 (after the clock tree)
+   * - `Release 1.2: tile input repair, full run of the flow <16_release_1_2.rst>`_
+     - a236455
+     - full run from an empty build folder, SIGNOFF PASS, own checks pass
+     - +5.1 (sign-off SS)
+     - 0
+     - +6.2 (sign-off FF)
+     - 0
+     - 0
+     - 15,118 (final)
