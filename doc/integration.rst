@@ -27,10 +27,10 @@ Releases
 Releases 1.0, 1.1 and 1.2 have the same ports, pins, pin order and outline, so
 an instance of any of them fits the same place in the parent. Release 1.1 adds
 the register TILE_END_MAX (0x20). Release 1.2 holds ``s_axis_tready`` low
-behind a ``tuser`` beat that ends a short tile until that tile has been padded,
-and completes a tile whose ``tuser`` beat was taken even if ENABLE falls before
-the tile starts (Carambola-IPA ports and registers, Tile input). A source that
-follows the AXI4-Stream handshake needs no change for it.
+behind a held ``tuser`` beat until the block starts its tile, and completes a
+tile whose ``tuser`` beat was taken with no tile open at the port even if ENABLE
+falls before the tile starts (Carambola-IPA ports and registers, Tile input). A
+source that follows the AXI4-Stream handshake needs no change for it.
 
 The firmware of each instance can read TILE_END_MAX to see how much of the
 192-cycle slot the instance used since the last CLEAR, including the time its

@@ -553,10 +553,12 @@ The margin pays for segments that put two or three words into one bank, and
 for urgent drain reads that push updates back. A tile takes the table's total
 without stalls plus its BANK_STALLS, and the stalls depend on content. At
 4 lanes camera-like tiles (a smooth texture, a slope, up to three step edges,
-mild noise) take no stall. At 8 lanes they take 69 to 83 stall cycles a tile
-against the margin of 72, so camera-like content with more multi-word segments
-than the workload can exceed 600. The bench measures both the rate and, for the
-busiest tiles, the update and drain reads of each bank in each block row.
+mild noise) take no stall. At 8 lanes the workload takes 56 stall cycles a tile
+against the margin of 72 (888 over its 16 tiles and 585 cycles a tile, in the
+bench's workload run with ``LANES`` = 8 in the bench and the block), and
+camera-like content with more multi-word segments than the workload takes more
+and can exceed 600. The bench measures both the rate and, for the busiest
+tiles, the update and drain reads of each bank in each block row.
 
 Tile-end latency
 ----------------
